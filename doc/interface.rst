@@ -1,0 +1,182 @@
+Palette-MFC interface specification
+====================================
+
+The motion-field cleanup filter ``mfc`` takes one pixel beat per cycle on an AXI4-Stream port, computes a
+Hamming cost for each candidate vector, smooths each cost plane with a guided filter of two 5x5 passes, and
+sends out the index of the lowest filtered cost with its score. This document states what is seen at the
+ports and registers, completely enough to verify the block from it. The Python model in ``model/`` is the
+executable form of the arithmetic below.
+
+Ports
+-----
+
+All ports are synchronous to ``clk``.
+
+================  ===  =====  ==========================================================
+port              dir  width  meaning
+================  ===  =====  ==========================================================
+``clk``           in   1      clock, 1.0 GHz in function, 100 MHz in scan shift
+``rst_n``         in   1      synchronous reset, active low, registered at the port
+``in_tdata``      in   256    pixel or configuration beat
+``in_tuser``      in   1      1 marks a configuration beat
+``in_tvalid``     in   1      beat offered, registered at the port
+``in_tready``     out  1      beat accepted, driven from a register
+``out_data``      out  32     result word
+``out_valid``     out  1      one result in each cycle in which it is high
+``out_ready``     in   1      downstream can take results, registered at the port
+``scan_en``       in   1      scan shift enable, also the clock gates' test enable
+``scan_in``       in   8      scan chain inputs
+``scan_out``      out  8      scan chain outputs
+================  ===  =====  ==========================================================
+
+The parameter ``LANES`` (4 to 6, default 6) sets the number of candidate lanes. Candidates at or above
+``LANES`` are never enabled. The line buffers are the same six macros for every value.
+
+Cycle numbering
+---------------
+
+Cycle k is the clock period between rising edges k and k+1. A register loaded at the end of cycle k shows
+its value in cycle k+1. A transfer on the ingress takes place in each cycle in which ``in_tvalid`` and
+``in_tready`` are both high. A transfer on the egress takes place in each cycle in which ``out_valid`` is
+high, since the egress rule below already accounts for ``out_ready``.
+
+Beats
+-----
+
+Pixel beat (``in_tuser`` = 0):
+
+=================================  ==========================================
+bits                               field
+=================================  ==========================================
+7:0                                guide luma I, unsigned
+31:8                               census of the pixel
+32+24k+23 : 32+24k, k = 0 to 5     reference census of candidate k
+255:176                            reserved, not read
+=================================  ==========================================
+
+Configuration beat (``in_tuser`` = 1):
+
+=======  ===========  ===========  =========================================================
+bits     field        legal range  value used when out of range
+=======  ===========  ===========  =========================================================
+15:0     epsilon      1 to 65535   0 is used as 1
+23:16    width        10 to 128,   bit 0 is cleared first, then below 10 is used as 10 and
+                      even         above 128 as 128
+39:24    rows         9 to 65535   below 9 is used as 9
+45:40    mask         any          bits at or above ``LANES`` are cleared
+255:46   reserved     not read
+=======  ===========  ===========  =========================================================
+
+A configuration beat is legalised as it is accepted and becomes the pending configuration. A later
+configuration beat replaces a pending one. At the first pixel beat of a stripe, the pending configuration,
+if there is one, becomes the stripe's configuration and is no longer pending. If none is pending, the
+stripe uses the configuration of the stripe before it. A configuration beat takes no pixel position.
+
+Stripes
+-------
+
+A stripe is ``rows`` x ``width`` pixel beats in raster order, with borders already padded. Configuration
+beats may arrive anywhere in the stream and are not counted. The filter support is 9x9, so a stripe of
+``rows`` x ``width`` gives (``rows`` - 8) x (``width`` - 8) results, for the output pixels (y, x) with
+4 <= y <= ``rows`` - 5 and 4 <= x <= ``width`` - 5, in raster order. The result for (y, x) is complete with
+beat (y+4, x+4). The next pixel beat after the last beat of a stripe starts a new stripe.
+
+The width is even because each line buffer has an even and an odd column bank, and a bank reads a column
+in one cycle and writes it back in the next. The next pixel always belongs to the other bank, including at
+the wrap from column ``width`` - 1 to column 0, so no bank sees two accesses in one cycle.
+
+Arithmetic
+----------
+
+With N = 25 window pixels, the cost of candidate k is p = min(popcount(census XOR reference_k), 15).
+For the first pass, over the 5x5 window centred on each pixel:
+
+- S_I, S_II, S_p and S_Ip are the exact window sums of I, I\ :sup:`2`, p and I p.
+- D = 25 S_II - S_I\ :sup:`2` + 625 epsilon. D is at least 625.
+- C = 25 S_Ip - S_I S_p, signed.
+- Reciprocal: e = floor(log2 D), s = e + 1 and m = RNE(2\ :sup:`16+e` / D). When the rounding gives
+  m = 2\ :sup:`16`, m becomes 2\ :sup:`15` and s is one lower. Then m lies in [2\ :sup:`15`, 2\ :sup:`16`)
+  and 1/D is close to m 2\ :sup:`-(15+s)`. For D = 131,073 the result is m = 32,768 and s = 17.
+- a = sat10(RNE(C m / 2\ :sup:`s+6`)), in Q1.9 (a/512 is the value).
+- b = sat10(RNE((512 S_p - a (S_I - 3200)) / 6400)), in Q9.1 (b/2 is the value). The guide is measured
+  from 128, so b stays between about -128 and 143 and never clips in bright regions.
+
+For the second pass, over the 5x5 window of first-pass centres around the output pixel, Sa and Sb are the
+window sums of a and b, and
+
+- score = sat16(RNE((Sa (I - 128) + 256 Sb) / 8)), where I is the guide of the output pixel.
+
+The score is in units of 1/64 of the window's summed cost. RNE rounds the exact rational value to the
+nearest integer, with halves to the even one. sat10 clamps to [-512, 511] and sat16 to [-32768, 32767].
+
+The winner is chosen among the candidates that the stripe's mask enables. The lowest score wins and ties
+go to the lower index. Enable bits are compared before scores, so 32767 is an ordinary score. With no
+candidate enabled the result is index 7 and score 32767, and only index 7 marks an empty mask.
+
+Result word
+-----------
+
+=======  ===================================================
+bits     field
+=======  ===================================================
+15:0     score, signed
+18:16    winning candidate, 7 for an empty mask
+19       end of stripe, 1 on the stripe's last result
+31:20    zero
+=======  ===================================================
+
+Flow control
+------------
+
+``out_ready`` is registered at the port, and the registered value is the pipeline's stall: the pipeline
+is stalled in cycle k when ``out_ready`` was low in cycle k-1. A stall freezes every stage register, every
+clock-gate enable and every SRAM enable. The egress rule follows:
+
+- ``out_valid`` is high in cycle k only if ``out_ready`` was high in cycle k-2.
+- ``out_valid`` is low in the cycle after a stall cycle, so no result is shown twice.
+- After the cycle in which ``out_ready`` falls, at most two results follow.
+
+The ingress port registers ``in_tvalid``, ``in_tuser`` and ``in_tdata[175:0]``. ``in_tready`` is a
+register, high in cycle k+1 when the pipeline was not stalled in cycle k and ``rst_n`` was high in cycle k.
+A beat accepted in a stall cycle waits in a one-entry skid register. With ``out_ready`` held high and no
+reset, ``in_tready`` stays high, and the block accepts one beat in every cycle.
+
+Latency is counted from the cycle in which the beat (y+4, x+4) is transferred to the cycle in which
+``out_valid`` shows the result for (y, x), with no stall in between. It is 31 cycles, against a limit of 35.
+
+Reset
+-----
+
+``rst_n`` is registered at the port. The internal reset is active in cycle k when ``rst_n`` was low in
+cycle k-1. In every cycle in which it is active, ``in_tready`` and ``out_valid`` are low. The reset
+
+- clears the counters, the skid and port registers, the egress valid bit and every valid bit of the
+  pipeline, including while ``out_ready`` is low, since the stage clock-gate enable is "not stalled or in
+  reset",
+- discards the current and the pending configuration.
+
+No result of a beat accepted before the reset leaves after it. After the reset, pixel beats are accepted
+and dropped until a configuration beat arrives. ``in_tready`` rises in the first cycle after the internal
+reset ends, when ``out_ready`` was high two cycles before, and a beat offered there is accepted. Stage registers of the datapath have no reset. Each pass clears
+its running sums at column 0 of every row, so power-up contents of registers and memories never reach a
+valid result.
+
+Where requests meet
+-------------------
+
+================================================  ===========================================================
+case                                              outcome
+================================================  ===========================================================
+bank access at a row wrap                         column ``width`` - 1 is odd and column 0 even, so the two
+                                                  accesses go to different banks
+configuration beat while a stripe drains          becomes pending. Each slot carries the epsilon and mask of
+                                                  its own stripe, so draining results keep their settings
+configuration beat in the first beats of a        pending until the next stripe starts. A later beat replaces
+stripe                                            it
+configuration beat during a stall                 accepted like any beat (into the skid if the port register
+                                                  is full), applied in stream order
+reset while ``out_ready`` is low                  the reset reaches every stage. No stale result leaves after
+                                                  ``out_ready`` rises
+pixel beat in the first cycle after reset         accepted, and dropped unless a configuration beat has
+                                                  arrived since the reset
+================================================  ===========================================================

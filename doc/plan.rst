@@ -1,0 +1,97 @@
+Palette-MFC implementation plan
+===============================
+
+``mfc`` is one hardened block on ASAP7 at 1.0 GHz. It filters the cost volume of six candidate vectors per
+pixel at one pixel per cycle, behind the optical-flow engine, with six fakeram7_64x256 macros as line
+buffers. The interface and the arithmetic are specified in the interface specification. This document gives
+the pipeline, the memories, the clocking and the floorplan, and derives the main sizes and margins.
+
+Throughput
+----------
+
+The front camera gives 8.3 Mpixel at 60 frames per second and four surround cameras 2 Mpixel at 30, which
+is about 740 Mpixel/s. Stripes of 128 columns overlap by eight, so the block must take about 800 Mpixel/s.
+At one pixel per cycle and 1.0 GHz it offers 1,000 Mpixel/s. The sustained workload measures the rate
+(``FIGURE pixels_per_kcycle``, accepted pixel beats per 1,000 offered cycles, goal 1,000).
+
+Pipeline
+--------
+
+One lockstep pipeline takes one slot per cycle. Bubbles travel as invalid slots, so a stripe drains without
+more input. A slot is in stage k during cycle k after its transfer in cycle 0.
+
+=========  ========================================================================================
+stage      work
+=========  ========================================================================================
+0          beat transferred into the port register
+1          decode, column and row counters, census XOR, popcount and clip, first-pass SRAM read
+2          first-pass history arrives and is written back shifted with the new row
+3 to 4     guide squares, guide times cost products, 5-row column sums
+5          horizontal running sums, entering column added and leaving column subtracted in one cycle
+6 to 7     variance term D and each lane's covariance C
+8 to 16    reciprocal of D
+17         broadcast register, m and s to every lane
+18 to 20   a
+21 to 23   b, second-pass SRAM read issued
+24         second-pass read data, column sums of a and b, write-back
+25         second-pass running sums
+26 to 27   score
+28 to 29   argmin
+30         egress register
+=========  ========================================================================================
+
+The result for pixel (y, x) is complete with beat (y+4, x+4) and leaves in cycle 31, four cycles inside the
+limit of 35.
+
+The running sums are the only loops. Each is one adder of at most 21 bits with its hold multiplexer, and
+they cannot be pipelined because every cycle adds the entering column and subtracts the leaving one.
+
+Configuration travels with the slot. A stripe can still drain while the next one has started and a third
+configuration is pending, so every slot carries the epsilon up to stage 6 and the mask up to the argmin.
+The shortest stripe (9 rows of 10 columns, 90 beats) is longer than the pipeline, so at most two stripes
+are in flight.
+
+Line buffers
+------------
+
+=================================  =========  ===========================================  ==========
+instances                          bank       word contents (four history rows)            bits used
+=================================  =========  ===========================================  ==========
+``u_fp_even``, ``u_fp_odd``        even, odd  guide and six costs                          128
+``u_sp_lo_even``, ``u_sp_lo_odd``  even, odd  a and b of lanes 0 to 2                      240
+``u_sp_hi_even``, ``u_sp_hi_odd``  even, odd  a and b of lanes 3 to 5                      240
+=================================  =========  ===========================================  ==========
+
+Each macro has 64 words of 256 bits and one port. Even columns use one macro of a pair and odd columns the
+other, so 128 columns fit in 64 words. A bank reads a column in one advancing cycle and writes the shifted
+word back in the next, while the next column is read from the other bank. The first and second passes use
+separate macros, since each pass needs a read and a write per column. The shifted history for the write
+comes straight from the read data, so only the new row, the address and the enables leave flip-flops.
+
+Clocking
+--------
+
+There is one clock, ``clk``. The stall is the registered ``out_ready``, copied once for each quadrant by four
+parallel port registers that synthesis keeps apart. Each copy drives the stage enables of its quadrant.
+Every module with stage registers has its own clock gate (``mfc_clock_gate`` around ICGx1_ASAP7_75t_R),
+whose enable is "not stalled or in reset" and whose test enable is ``scan_en``. The gate samples its enable
+against a clock that arrives ahead of the flip-flops' clock, so the stall has less than a full period to
+reach it. The port registers, the skid, ``in_tready`` and the egress valid bit run on the ungated clock.
+
+The SRAM clock pins are balanced with the flip-flops rather than clocked early. The macro inputs (address,
+enables and new-row bits, about 350 pins) need 50 ps of hold, which is paid for with delay cells.
+
+Timing budgets
+--------------
+
+The slow corner is SS at 0.63 V and 100 C with 5% on-chip variation. Of the 1,000 ps period, 30 ps is setup
+uncertainty and the clock skew target is 80 ps. The ingress input delay is 450 ps, since the census unit sits
+beside the block, and the egress output delay is 400 ps. Port budgets count from the mean clock arrival at
+the registers. The stall and broadcast paths carry no timing exception.
+
+Test
+----
+
+Full scan in eight balanced chains. Flip-flops are mapped to DFFHQN in synthesis and swapped to SDFH by
+script after the floorplan, then stitched by location after global placement, entering and leaving on the
+east edge. SDFH has only an inverted output, so each chain inverts.
