@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/mfc.toml
+JOBS ?= 8
+
+.PHONY: all model-test cases function coverage early signoff ci clean-signoff
+
+all: place
+
+# MODEL AND VECTORS
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-function
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff-coverage
+
+include flow/flow.mk
+
+# SIGN-OFF
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff-early
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+ci:
+	bash .ci/run
