@@ -112,12 +112,16 @@ module mfc_control #(
   assign column_s1 = column;
 
   // CONFIGURATION LEGALISATION
+  logic [15:0]      config_epsilon;
+  logic [15:0]      config_rows;
   logic [7:0]       even_width;
   logic [15:0]      legal_epsilon;
   logic [6:0]       legal_last_column;
   logic [15:0]      legal_last_row;
   logic [LANES-1:0] legal_mask;
 
+  assign config_epsilon = beat_config_s1[15:0];
+  assign config_rows = beat_config_s1[39:24];
   assign even_width = beat_config_s1[23:16] & 8'hfe;
   assign legal_mask = beat_config_s1[40 +: LANES];
 
@@ -130,10 +134,10 @@ module mfc_control #(
   end
 
   always_comb begin
-    if (beat_config_s1[15:0] == 16'd0) begin
+    if (config_epsilon == 16'd0) begin
       legal_epsilon = 16'd1;
     end else begin
-      legal_epsilon = beat_config_s1[15:0];
+      legal_epsilon = config_epsilon;
     end
 
     if (even_width < 8'd10) begin
@@ -144,10 +148,10 @@ module mfc_control #(
       legal_last_column = 7'(even_width - 8'd1);
     end
 
-    if (beat_config_s1[39:24] < 16'd9) begin
+    if (config_rows < 16'd9) begin
       legal_last_row = 16'd8;
     end else begin
-      legal_last_row = beat_config_s1[39:24] - 16'd1;
+      legal_last_row = config_rows - 16'd1;
     end
   end
 

@@ -143,7 +143,7 @@ module mfc_line_buffer #(
   // BANK RULE
   // Valid slots one stage apart hold consecutive pixels, and with an even width their columns
   // differ in parity, so a bank never sees a read and a write in one cycle.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset_active) begin
       for (int bank = 0; bank < 2; bank++) begin
         assert (!(fp_read[bank] && fp_write[bank]))
