@@ -69,19 +69,36 @@ module mfc_argmin #(
   end
 
   // STAGE 29 FINAL
+  // Every pair winner is compared with every other one in parallel, so the stage holds one
+  // comparator and a select instead of a chain of them.
+  logic [PAIRS-1:0]   pair_wins;
   logic               best_enable;
   logic [2:0]         best_index;
   logic signed [15:0] best_score;
 
   always_comb begin
-    best_enable = pair_enable_s29[0];
-    best_index = pair_index_s29[0];
-    best_score = pair_score_s29[0];
-    for (int pair = 1; pair < PAIRS; pair++) begin
-      if (later_wins(best_enable, best_score, pair_enable_s29[pair], pair_score_s29[pair])) begin
-        best_enable = 1'b1;
-        best_index = pair_index_s29[pair];
-        best_score = pair_score_s29[pair];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_wins[pair] = 1'b1;
+      for (int other = 0; other < PAIRS; other++) begin
+        if (other < pair) begin
+          pair_wins[pair] = pair_wins[pair]
+                          & later_wins(pair_enable_s29[other], pair_score_s29[other], pair_enable_s29[pair], pair_score_s29[pair]);
+        end
+        if (other > pair) begin
+          pair_wins[pair] = pair_wins[pair]
+                          & !later_wins(pair_enable_s29[pair], pair_score_s29[pair], pair_enable_s29[other], pair_score_s29[other]);
+        end
+      end
+    end
+
+    best_enable = 1'b0;
+    best_index = 3'd0;
+    best_score = 16'sd0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      best_enable = best_enable | pair_enable_s29[pair];
+      if (pair_wins[pair]) begin
+        best_index = best_index | pair_index_s29[pair];
+        best_score = best_score | pair_score_s29[pair];
       end
     end
   end
