@@ -11,3 +11,11 @@ reset-xcheck:
 
 reset-xcheck-netlist:
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST)
+
+# SCAN SHIFT
+SCAN_DATABASE ?= $(CHECKS_RESULTS)/6_final.odb
+
+.PHONY: scan-shift
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --database $(SCAN_DATABASE)
