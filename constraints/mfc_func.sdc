@@ -1,0 +1,49 @@
+# Times in ps, capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Scan enable is low in functional operation. The implementation flow sets
+# MFC_SCAN_ENABLE_FREE to leave it unconstrained, so that hold repair also
+# covers the shift paths through the scan inputs of the flip-flops.
+if {![info exists ::env(MFC_SCAN_ENABLE_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# INGRESS
+set ingress_inputs [get_ports {in_tdata[*] in_tuser in_tvalid}]
+set_input_delay {*}$outside -max 450 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 450 [get_ports in_tready]
+set_output_delay {*}$outside -min 0 [get_ports in_tready]
+
+# EGRESS
+set_input_delay {*}$outside -max 400 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set egress_outputs [get_ports {out_data[*] out_valid}]
+set_output_delay {*}$outside -max 400 $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs
+
+# RESET AND SCAN
+set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 500 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,94 @@
+FLOW_CONFIG := flow/config.mk
+FLOW_WORK := build/orfs
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mfc/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/mfc/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_THREADS ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin, and without it every flip-flop maps to
+# DFFHQN, which the scan swap turns into SDFH. SDFL stays barred instead of
+# every SDF cell, so that timing repair may size the scan flip-flops.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# STAGE INPUTS
+# A stage runs again only when the content of its inputs changes. Each stamp
+# holds a hash of the inputs, the cell list above and the stamp of the stage
+# before, and is rewritten only when that hash differs.
+FLOW_COMMON := $(FLOW_CONFIG) flow/parasitics.tcl
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/mfc_func.sdc flow/scan_swap.tcl
+FLOORPLAN_INPUTS := flow/util.tcl flow/floorplan_size.tcl flow/floorplan_macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/global_place_post.tcl
+
+define write_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@(echo '$(FLOW_DONT_USE)'; sha256sum $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_STAMPS)/synth: $(FLOW_COMMON) $(SYNTH_INPUTS) FORCE
+	$(write_stamp)
+
+$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_COMMON) $(FLOORPLAN_INPUTS) FORCE
+	$(write_stamp)
+
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(PLACE_INPUTS) FORCE
+	$(write_stamp)
+
+# SYNTHESIS
+# 1_synth.v is the netlist as Yosys wrote it, before the scan swap.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
+	$(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+.PHONY: synth
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# FLOORPLAN
+# The macros are placed by the floorplan hook, so the macro placer step is
+# left out and its database is the floorplan's.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan $(FLOW_RESULTS)/1_synth.odb
+	rm -f $(FLOW_RESULTS)/2_*
+	$(ORFS) do-2_1_floorplan
+	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+.PHONY: floorplan
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+# Through global placement. The scan chains are stitched after the first
+# pass without ports, so the scan ports are placed next to their chains.
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/2_floorplan.odb
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+.PHONY: place
+place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# PLACEMENT CHECK
+# Constraints in each mode, then the macros and the supply, then the
+# floorplan and scan targets.
+PLACE_CHECK_MODES := func flow shift
+
+.PHONY: place-check
+place-check: place
+	failed=0; \
+	for mode in $(PLACE_CHECK_MODES); do \
+	  PLACE_CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/place_check_sdc.tcl \
+	    RUN_LOG_NAME_STEM=place_check_$$mode || failed=1; \
+	done; \
+	$(ORFS) run RUN_SCRIPT=flow/place_check.tcl RUN_LOG_NAME_STEM=place_check || failed=1; \
+	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
+	  --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  --config $(FLOW_CONFIG) || failed=1; \
+	exit $$failed

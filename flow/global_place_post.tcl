@@ -1,0 +1,3 @@
+# Port buffers and the timing-driven placer's buffers come without supply
+# connections.
+global_connect
