@@ -33,25 +33,26 @@ module mfc_argmin #(
   );
 
   // STAGE 28 PAIRS
-  logic               lower_enable [PAIRS];
-  logic               upper_enable [PAIRS];
-  logic signed [15:0] lower_score [PAIRS];
-  logic signed [15:0] upper_score [PAIRS];
-  logic               pair_enable_s29 [PAIRS];
-  logic [2:0]         pair_index_s29 [PAIRS];
-  logic signed [15:0] pair_score_s29 [PAIRS];
+  // With an odd LANES the last pair's upper candidate is padded as disabled.
+  logic [2*PAIRS-1:0]       candidate_enable;
+  logic [2*PAIRS-1:0][15:0] candidate_score;
+  logic                     lower_enable [PAIRS];
+  logic                     upper_enable [PAIRS];
+  logic signed [15:0]       lower_score [PAIRS];
+  logic signed [15:0]       upper_score [PAIRS];
+  logic                     pair_enable_s29 [PAIRS];
+  logic [2:0]               pair_index_s29 [PAIRS];
+  logic signed [15:0]       pair_score_s29 [PAIRS];
+
+  assign candidate_enable = (2*PAIRS)'(mask_s28);
+  assign candidate_score = (32*PAIRS)'(score_s28);
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      lower_enable[pair] = mask_s28[2*pair];
-      lower_score[pair] = score_s28[32*pair +: 16];
-      if (2*pair + 1 < LANES) begin
-        upper_enable[pair] = mask_s28[2*pair + 1];
-        upper_score[pair] = score_s28[32*pair + 16 +: 16];
-      end else begin
-        upper_enable[pair] = 1'b0;
-        upper_score[pair] = 16'sd0;
-      end
+      lower_enable[pair] = candidate_enable[2*pair];
+      lower_score[pair] = candidate_score[2*pair];
+      upper_enable[pair] = candidate_enable[2*pair + 1];
+      upper_score[pair] = candidate_score[2*pair + 1];
     end
   end
 
