@@ -71,7 +71,8 @@ Lesser observations of the first review:
    * - observation and fix
      - covered by
    * - Rounding can carry the reciprocal mantissa to 2\ :sup:`16` (D = 131,073). It is renormalised to
-       2\ :sup:`15` with the shift one lower.
+       2\ :sup:`15` with the shift one lower. No real window gives D = 131,073, since D mod 25 is a
+       negated square, so the directed stream reaches the carry at D = 262,146 and at every power of two.
      - ``test_reciprocal_carry``, ``test=directed``
    * - An empty mask gave index 0 and score 32767, which lane 0 can also produce. It now gives index 7.
      - ``test_empty_mask``, ``test=directed``

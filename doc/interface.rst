@@ -135,6 +135,7 @@ clock-gate enable and every SRAM enable. The egress rule follows:
 - ``out_valid`` is high in cycle k only if ``out_ready`` was high in cycle k-2.
 - ``out_valid`` is low in the cycle after a stall cycle, so no result is shown twice.
 - After the cycle in which ``out_ready`` falls, at most two results follow.
+- ``out_data`` holds the last result shown while ``out_valid`` is low.
 
 The ingress port registers ``in_tvalid``, ``in_tuser`` and ``in_tdata[175:0]``. ``in_tready`` is a
 register, high in cycle k+1 when the pipeline was not stalled in cycle k and ``rst_n`` was high in cycle k.
