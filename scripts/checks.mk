@@ -19,3 +19,17 @@ SCAN_DATABASE ?= $(CHECKS_RESULTS)/6_final.odb
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --database $(SCAN_DATABASE)
+
+# TIMING TARGETS
+TIMING_DATABASE ?= $(CHECKS_RESULTS)/6_final.odb
+TIMING_ARGS ?=
+
+.PHONY: timing-targets
+
+timing-targets:
+	$(PYTHON) scripts/check_timing_targets.py --database $(TIMING_DATABASE) $(TIMING_ARGS)
+
+# ALL OWN CHECKS
+.PHONY: own-checks
+
+own-checks: reset-xcheck reset-xcheck-netlist scan-shift timing-targets

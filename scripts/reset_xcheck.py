@@ -233,7 +233,8 @@ def main():
             print("\n".join(output.splitlines()[-20:]))
             raise CheckError(f"Icarus could not build the {kind} simulation, see {work}/compile.log")
 
-        code, output = run(["vvp", "-n", image], os.path.join(work, "run.log"), arguments.timeout)
+        command = ["vvp", "-n", image] + (["+netlist"] if arguments.netlist else [])
+        code, output = run(command, os.path.join(work, "run.log"), arguments.timeout)
     except CheckError as error:
         finish("reset_xcheck", False, f"{kind}: {error}")
 
@@ -241,6 +242,10 @@ def main():
     print("\n".join(lines))
     passed = code == 0 and "XCHECK PASS" in lines
     summary = next((line[len("XCHECK "):] for line in lines if line.startswith("XCHECK beats")), "no summary")
+    unknown = re.search(r"unknown scores (\d+)", summary)
+    if arguments.netlist and unknown and int(unknown.group(1)):
+        print(f"note: score and index unknown in {unknown.group(1)} results, which four-state gates cannot "
+              "resolve; the random-start gate simulation judges those bits")
     finish("reset_xcheck", passed, f"{kind} ({summary}), log {work}/run.log")
 
 
