@@ -66,9 +66,8 @@ if {[info exists ::env(MFC_TIMING_SPEF)] && $::env(MFC_TIMING_SPEF) ne ""} {
 # CLOCK SKEW
 # Each sink's latency is taken midway between its early and late arrival, so the derates
 # do not widen the spread. Flip-flops and SRAM clock pins are measured together.
-set sinks [all_registers -edge_triggered -clock_pins]
-set flop_sinks [llength $sinks]
-set sram_sinks 0
+set sinks {}
+set sram_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set clock_pin [sta::find_pin [$inst getName]/clk]
@@ -77,7 +76,17 @@ foreach inst [$block getInsts] {
       exit 1
     }
     lappend sinks $clock_pin
-    incr sram_sinks
+    lappend sram_names [get_full_name $clock_pin]
+  }
+}
+set sram_sinks [llength $sinks]
+
+# The macros count as registers too, and are left out of this list.
+set flop_sinks 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] ni $sram_names} {
+    lappend sinks $pin
+    incr flop_sinks
   }
 }
 figure skew_flop_sinks $flop_sinks

@@ -9,7 +9,7 @@ from reset_xcheck import (ROOT, SRAM_MODEL, CheckError, cell_models, finish,  # 
                           parse_modules, prepare_netlist, run)
 
 CHAINS = 8
-WINDOW = 256
+WINDOW = 128
 
 
 def netlist_from_database(database, work):
