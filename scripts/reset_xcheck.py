@@ -37,7 +37,6 @@ def cell_models():
 
 
 def model_ports(cell):
-    """Port order and direction of a cell, read from the kit's model."""
     with open(SEQUENTIAL_MODEL) as handle:
         text = handle.read()
     match = re.search(r"module\s+%s\s*\(([^)]*)\);(.*?)endmodule" % re.escape(cell), text, re.S)
@@ -52,14 +51,11 @@ def model_ports(cell):
     return order, outputs
 
 
+# The kit ships Verilog for RVT only, so every threshold voltage maps to the RVT model, which has
+# the same function. Each flip-flop's output is delayed by 10 ps through a wrapper, because in a
+# zero-delay netlist a register behind a clock gate or a deeper clock buffer would otherwise take
+# the new value of a register clocked a delta cycle earlier.
 def prepare_netlist(source, work):
-    """Copy a netlist for Icarus and return the copy and the wrapper file.
-
-    Every threshold voltage maps to the RVT model, which has the same function, since the kit
-    ships Verilog for RVT only. Each flip-flop's output is delayed by 10 ps through a wrapper:
-    in a zero-delay netlist a register behind a clock gate or a deeper clock buffer would
-    otherwise see the new value of a register clocked a delta cycle earlier.
-    """
     if not os.path.isfile(source):
         raise CheckError(f"netlist {source} is missing")
     with open(source) as handle:
@@ -100,7 +96,6 @@ def prepare_netlist(source, work):
 
 
 def parse_modules(path):
-    """Map each module of a netlist to its instances as (cell, name) pairs."""
     modules = {}
     current = None
     with open(path) as handle:
@@ -128,7 +123,7 @@ def path_segment(name):
 
 
 def find_instances(path, top, cell):
-    """Hierarchical paths, as Verilog references below the top, of every instance of a cell."""
+    # Verilog references below the top, escaped names ending in a space
     modules = parse_modules(path)
     if top not in modules:
         raise CheckError(f"{path} has no module {top}")
@@ -147,7 +142,6 @@ def find_instances(path, top, cell):
 
 
 def run(command, log, timeout):
-    """Run a command, keep its output in a log, and return its exit code and output."""
     try:
         completed = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    text=True, timeout=timeout)
@@ -171,7 +165,6 @@ def finish(name, passed, detail):
 
 
 def sram_watch(work, references):
-    """Write the testbench's include that checks each macro's control pins."""
     path = os.path.join(work, "sram_watch.svh")
     with open(path, "w") as handle:
         for reference, name in references:
@@ -212,7 +205,9 @@ def main():
 
     try:
         if arguments.netlist:
-            netlist, wrappers, _ = prepare_netlist(arguments.netlist, work)
+            netlist, wrappers, flops = prepare_netlist(arguments.netlist, work)
+            if not flops:
+                raise CheckError(f"no flip-flop cell found in {arguments.netlist}")
             references = find_instances(netlist, "mfc", SRAM_CELL)
             sources = [netlist, wrappers] + cell_models()
             includes = []

@@ -28,7 +28,7 @@ def netlist_from_database(database, work):
 
 
 def count_flops(netlist):
-    """Flip-flops of the whole design, by cell, counting each instance of a submodule."""
+    # Each instance of a submodule counts
     modules = parse_modules(netlist)
     counts = {}
 
