@@ -12,13 +12,22 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The SRAM has one typical view, read at every corner, so its own delays get
+# a 10% derate each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # MODE
 # Scan enable is low in functional operation. The implementation flow sets
-# MFC_SCAN_ENABLE_FREE to leave it unconstrained, so that hold repair also
-# covers the shift paths through the scan inputs of the flip-flops.
+# MFC_SCAN_ENABLE_FREE to leave it free, so that hold repair also covers the
+# shift paths into the scan inputs of the flip-flops. Scan enable itself only
+# changes around shift, at 100 MHz, so the flow gives its paths ten cycles
+# of this clock, the shift period, instead of one.
 if {![info exists ::env(MFC_SCAN_ENABLE_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # PORT ELECTRICAL

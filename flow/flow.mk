@@ -23,6 +23,7 @@ FLOW_COMMON := $(FLOW_CONFIG) flow/parasitics.tcl
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/mfc_func.sdc flow/scan_swap.tcl
 FLOORPLAN_INPUTS := flow/util.tcl flow/floorplan_size.tcl flow/floorplan_macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/global_place_post.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
 
 define write_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -40,6 +41,9 @@ $(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_COMMON) $(FLOORPLAN_INPUTS
 	$(write_stamp)
 
 $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(PLACE_INPUTS) FORCE
+	$(write_stamp)
+
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_COMMON) $(CTS_INPUTS) FORCE
 	$(write_stamp)
 
 # SYNTHESIS
@@ -73,6 +77,22 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/2_floorpl
 
 .PHONY: place
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# PLACEMENT REPORT
+# Slack at both corners after global placement, and the failing endpoints
+# grouped by the units that they run between.
+.PHONY: place-report
+place-report: place
+	$(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# CLOCK TREE
+# Resizing and detailed placement finish the placement stage first.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
 
 # PLACEMENT CHECK
 # Constraints in each mode, then the macros and the supply, then the
