@@ -175,7 +175,8 @@ module mfc_guide_stats #(
 
   // VARIANCE TERM
   // D = 25 S_II - S_I^2 + 625 epsilon, with 625 = 512 + 128 - 16 + 1. The square is negated row
-  // by row, and the inversions leave one count per row in the constant row.
+  // by row, and the inversions leave one count per row in the constant row. For any window
+  // 25 S_II - S_I^2 <= 156 x 255^2, so D stays below 2^26.
   tree_t       variance_rows;
   logic [25:0] variance_sum_s7;
   logic [25:0] variance_carry_s7;
@@ -242,6 +243,7 @@ module mfc_guide_stats #(
   end
 
   // RECIPROCAL
+  // Ten stages, 8 to 17, with the guide of the output pixel carried alongside
   /* verilator lint_off UNUSEDSIGNAL */
   logic        mantissa_lead_s18;  // always one, implied in the lanes
   /* verilator lint_on UNUSEDSIGNAL */
@@ -271,7 +273,7 @@ module mfc_guide_stats #(
 
   // BROADCAST
   // Every field leaves a register in the stage where the lanes first use it. The leading one of
-  // the mantissa is implied, and the guide terms are centred on 128 per pixel.
+  // the mantissa is implied, and S_I and the guide are also sent centred on 128 per pixel.
   logic signed [12:0] centred_sum_s21;
   logic signed [7:0]  centred_guide_s26;
 

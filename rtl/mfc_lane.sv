@@ -173,9 +173,9 @@ module mfc_lane #(
   // COVARIANCE
   // C = 25 S_Ip - S_I S_p. For any window |C| <= 156 x 255 x 15 < 2^20, so 21 bits hold it exactly.
   // The product is subtracted as S_p times (-S_I - 1) plus S_p.
-  tree_t       covariance_rows;
-  logic [20:0] covariance_sum_s17;
-  logic [20:0] covariance_carry_s17;
+  tree_t              covariance_rows;
+  logic [20:0]        covariance_sum_s17;
+  logic [20:0]        covariance_carry_s17;
   logic signed [20:0] covariance_s18;
 
   always_comb begin
@@ -257,6 +257,9 @@ module mfc_lane #(
   // with 5243 / 2^17. That product is exact below 43,690 and the quotient stays below 13,563.
   // A tie leaves a zero remainder by 256, and by 25 a fraction of the product below 2^12.
   // The range of b is -256 to 286, so it never saturates.
+  // The rows form a times -(S_I - 3200) as (-(S_I - 3200) - 1) times each bit of a, and the low
+  // bits of a in the S_p row add back the ones. Inverted sign bits add 2^(12+k) to row k, which
+  // the constant row takes back modulo 2^22 together with the bias of 1,641,600.
   tree_t              numerator_rows;
   logic [21:0]        numerator_sum_s22;
   logic [21:0]        numerator_carry_s22;
@@ -269,6 +272,7 @@ module mfc_lane #(
   logic               low_zero_s23;
   logic signed [9:0]  a_s23;
   logic [14:0]        quotient_high;
+  logic               b_tie;
 
   always_comb begin
     logic [12:0] centred_negated;
@@ -279,9 +283,10 @@ module mfc_lane #(
       numerator_rows[position] = TREE_WIDTH'({~(a_s21[position] & centred_negated[12]),
                                               {12{a_s21[position]}} & centred_negated[11:0]}) << position;
     end
-    numerator_rows[9] = TREE_WIDTH'({~(a_s21[9] & centred_sum_s21[12]), {12{a_s21[9]}} & centred_sum_s21[11:0]}) << 9;
+    numerator_rows[9] = TREE_WIDTH'({~(a_s21[9] & centred_sum_s21[12]),
+                                     {12{a_s21[9]}} & centred_sum_s21[11:0]}) << 9;
     numerator_rows[10] = TREE_WIDTH'({sum_cost_delay[21], a_s21[8:0]});
-    numerator_rows[11] = TREE_WIDTH'(22'd1645696);
+    numerator_rows[11] = TREE_WIDTH'(22'(1641600 - ((1 << 22) - (1 << 12))));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -311,10 +316,11 @@ module mfc_lane #(
   end
 
   assign quotient_high = 15'((quotient_sum_s23 + quotient_carry_s23) >> 12);
+  assign b_tie = low_zero_s23 & (quotient_high[4:0] == 5'd0);
 
   always_ff @(posedge gated_clk) begin
     a_s24 <= a_s23;
-    b_s24 <= {quotient_high[14:13] - 2'd1, quotient_high[12:6], quotient_high[5] & ~(low_zero_s23 & (quotient_high[4:0] == 5'd0))};
+    b_s24 <= {quotient_high[14:13] - 2'd1, quotient_high[12:6], quotient_high[5] & ~b_tie};
   end
 
   // SECOND PASS COLUMN SUMS
@@ -348,11 +354,12 @@ module mfc_lane #(
 
   // SECOND PASS RUNNING SUMS
   // A column of a lies in -2560 to 2555 and of b in -1280 to 1430. The window sums of b lie in
-  // -6400 to 7150, so 14 bits hold them.
-  logic [12:0] column_a_s25;
-  logic [11:0] column_b_s25;
-  logic [12:0] leaving_a [0:4];
-  logic [11:0] leaving_b [0:4];
+  // -6400 to 7150, so 14 bits hold them. The column enters the sum in carry-save form, because
+  // the read data leaves no time for a carry chain in stage 24.
+  logic [12:0]        column_a_s25;
+  logic [11:0]        column_b_s25;
+  logic [12:0]        leaving_a [0:4];
+  logic [11:0]        leaving_b [0:4];
   logic signed [14:0] sum_a_s26;
   logic signed [13:0] sum_b_s26;
 
@@ -361,9 +368,11 @@ module mfc_lane #(
 
   always_ff @(posedge gated_clk) begin
     if (pass2_valid_s25) begin
-      sum_a_s26 <= (pass2_clear_s25 ? 15'sd0 : sum_a_s26) + $signed(column_a_sum_s25) + $signed(column_a_carry_s25)
+      sum_a_s26 <= (pass2_clear_s25 ? 15'sd0 : sum_a_s26)
+                   + $signed(column_a_sum_s25) + $signed(column_a_carry_s25)
                    - (pass2_no_leave_s25 ? 15'sd0 : 15'($signed(leaving_a[4])));
-      sum_b_s26 <= (pass2_clear_s25 ? 14'sd0 : sum_b_s26) + $signed(column_b_sum_s25) + $signed(column_b_carry_s25)
+      sum_b_s26 <= (pass2_clear_s25 ? 14'sd0 : sum_b_s26)
+                   + $signed(column_b_sum_s25) + $signed(column_b_carry_s25)
                    - (pass2_no_leave_s25 ? 14'sd0 : 14'($signed(leaving_b[4])));
       leaving_a[0] <= column_a_s25;
       leaving_b[0] <= column_b_s25;
@@ -376,7 +385,8 @@ module mfc_lane #(
 
   // SCORE
   // score = sat16(RNE((Sa (I - 128) + 256 Sb) / 8)), with the same half-unit bias and tie rule as
-  // a. Signed rows carry inverted sign bits and the constant row takes back their offsets.
+  // a. The guide bit of weight -128 selects -Sa as ~Sa plus one in the Sb row. Inverted sign bits
+  // add 2^(14+k) to row k and 2^21 to the Sb row, which the constant row takes back.
   tree_t       score_rows;
   logic [22:0] score_sum_s27;
   logic [22:0] score_carry_s27;
@@ -393,9 +403,10 @@ module mfc_lane #(
       score_rows[position] = TREE_WIDTH'({~(centred_guide_s26[position] & sum_a_s26[14]),
                                           {14{centred_guide_s26[position]}} & sum_a_s26[13:0]}) << position;
     end
-    score_rows[7] = TREE_WIDTH'({~(centred_guide_s26[7] & sum_a_negated[14]), {14{centred_guide_s26[7]}} & sum_a_negated[13:0]}) << 7;
+    score_rows[7] = TREE_WIDTH'({~(centred_guide_s26[7] & sum_a_negated[14]),
+                                 {14{centred_guide_s26[7]}} & sum_a_negated[13:0]}) << 7;
     score_rows[8] = TREE_WIDTH'({~sum_b_s26[13], sum_b_s26[12:0], centred_guide_s26[7], 7'b0000100});
-    score_rows[9] = TREE_WIDTH'(23'd2113536);
+    score_rows[9] = TREE_WIDTH'(23'((1 << 23) - ((1 << 22) - (1 << 14)) - (1 << 21)));
   end
 
   always_ff @(posedge gated_clk) begin

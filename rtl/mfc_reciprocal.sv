@@ -7,7 +7,7 @@ module mfc_reciprocal #(
   input  logic                  scan_en,
   input  logic [25:0]           divisor,   // never zero
   input  logic [SIDE_WIDTH-1:0] side_in,
-  output logic [15:0]           mantissa,  // 1/divisor = mantissa 2^-(15+shift)
+  output logic [15:0]           mantissa,  // 1/divisor is about mantissa 2^-(15+shift)
   output logic [4:0]            shift,
   output logic [SIDE_WIDTH-1:0] side_out
 );
@@ -19,8 +19,10 @@ module mfc_reciprocal #(
     logic [28:0] carry;
   } remainder_t;
 
-  // Quotient digit in {-1, 0, 1} from four bits of the doubled remainder estimate. The remainder
-  // stays within plus or minus the divisor, so the estimate lies between -5/2 and 3/2.
+  // Quotient digit in {-1, 0, 1}. The doubled remainder is estimated from the top four bits of its
+  // carry-save halves, in steps of half the divisor scale. With the remainder within plus or minus
+  // the divisor the estimate lies in -5/2 to 3/2, and 0 or more selects 1, -1/2 selects 0 and the
+  // rest select -1.
   function automatic logic [1:0] select_digit(input remainder_t remainder);
     logic [3:0] estimate;
 
@@ -28,7 +30,8 @@ module mfc_reciprocal #(
     return {~estimate[3], estimate[3] & (estimate != 4'b1111)};
   endfunction
 
-  // Doubled remainder minus the digit times the divisor, in carry-save form
+  // Doubled remainder minus the digit times the divisor, in carry-save form. The one that completes
+  // the negated divisor enters as the free low bit of the carry row.
   function automatic remainder_t next_remainder(input remainder_t remainder, input logic [24:0] fraction, input logic [1:0] digit);
     logic [28:0] divisor_term;
     logic [28:0] twice_sum;
@@ -46,7 +49,9 @@ module mfc_reciprocal #(
     twice_sum = {remainder.sum[27:0], 1'b0};
     twice_carry = {remainder.carry[27:0], 1'b0};
     next.sum = twice_sum ^ twice_carry ^ divisor_term;
-    next.carry = {(twice_sum[27:0] & twice_carry[27:0]) | (twice_sum[27:0] & divisor_term[27:0]) | (twice_carry[27:0] & divisor_term[27:0]), digit[1]};
+    next.carry = {(twice_sum[27:0] & twice_carry[27:0])
+                  | (twice_sum[27:0] & divisor_term[27:0])
+                  | (twice_carry[27:0] & divisor_term[27:0]), digit[1]};
     return next;
   endfunction
 
@@ -91,12 +96,12 @@ module mfc_reciprocal #(
   // The first digit is always one, so the first remainder is 2^26 minus the normalised divisor.
   // The quotient is also kept less one unit, so that a digit of -1 never propagates a borrow.
   for (genvar step = 1; step <= STEPS; step++) begin : g_step
-    remainder_t            remainder_in;
-    logic [2*step-2:0]     quotient_in;
-    logic [2*step-2:0]     quotient_minus_in;
-    logic [24:0]           fraction_in;
-    logic [4:0]            exponent_in;
-    logic [SIDE_WIDTH-1:0] side_in_step;
+    remainder_t            remainder_before;
+    logic [2*step-2:0]     quotient_before;
+    logic [2*step-2:0]     quotient_minus_before;
+    logic [24:0]           fraction_before;
+    logic [4:0]            exponent_before;
+    logic [SIDE_WIDTH-1:0] side_before;
     logic [1:0]            digit_high;
     remainder_t            remainder_mid;
     logic [2*step-1:0]     quotient_mid;
@@ -109,33 +114,33 @@ module mfc_reciprocal #(
     logic [SIDE_WIDTH-1:0] side;
 
     if (step == 1) begin : g_first
-      assign remainder_in.sum = {4'b0000, ~fraction_start};
-      assign remainder_in.carry = 29'd1;
-      assign quotient_in = 1'b1;
-      assign quotient_minus_in = 1'b0;
-      assign fraction_in = fraction_start;
-      assign exponent_in = exponent_start;
-      assign side_in_step = side_start;
+      assign remainder_before.sum = {4'b0000, ~fraction_start};
+      assign remainder_before.carry = 29'd1;
+      assign quotient_before = 1'b1;
+      assign quotient_minus_before = 1'b0;
+      assign fraction_before = fraction_start;
+      assign exponent_before = exponent_start;
+      assign side_before = side_start;
     end else begin : g_next
-      assign remainder_in = g_step[step - 1].remainder;
-      assign quotient_in = g_step[step - 1].quotient;
-      assign quotient_minus_in = g_step[step - 1].g_carry_on.quotient_minus;
-      assign fraction_in = g_step[step - 1].g_carry_on.fraction;
-      assign exponent_in = g_step[step - 1].exponent;
-      assign side_in_step = g_step[step - 1].side;
+      assign remainder_before = g_step[step - 1].remainder;
+      assign quotient_before = g_step[step - 1].quotient;
+      assign quotient_minus_before = g_step[step - 1].g_carry_on.quotient_minus;
+      assign fraction_before = g_step[step - 1].g_carry_on.fraction;
+      assign exponent_before = g_step[step - 1].exponent;
+      assign side_before = g_step[step - 1].side;
     end
 
-    assign digit_high = select_digit(remainder_in);
-    assign remainder_mid = next_remainder(remainder_in, fraction_in, digit_high);
-    assign quotient_mid = digit_high[0] ? {quotient_minus_in, 1'b1} : {quotient_in, digit_high[1]};
-    assign quotient_minus_mid = digit_high[1] ? {quotient_in, 1'b0} : {quotient_minus_in, ~digit_high[0]};
+    assign digit_high = select_digit(remainder_before);
+    assign remainder_mid = next_remainder(remainder_before, fraction_before, digit_high);
+    assign quotient_mid = digit_high[0] ? {quotient_minus_before, 1'b1} : {quotient_before, digit_high[1]};
+    assign quotient_minus_mid = digit_high[1] ? {quotient_before, 1'b0} : {quotient_minus_before, ~digit_high[0]};
     assign digit_low = select_digit(remainder_mid);
 
     always_ff @(posedge gated_clk) begin
-      remainder <= next_remainder(remainder_mid, fraction_in, digit_low);
+      remainder <= next_remainder(remainder_mid, fraction_before, digit_low);
       quotient <= digit_low[0] ? {quotient_minus_mid, 1'b1} : {quotient_mid, digit_low[1]};
-      exponent <= exponent_in;
-      side <= side_in_step;
+      exponent <= exponent_before;
+      side <= side_before;
     end
 
     if (step < STEPS) begin : g_carry_on
@@ -144,7 +149,7 @@ module mfc_reciprocal #(
 
       always_ff @(posedge gated_clk) begin
         quotient_minus <= digit_low[1] ? {quotient_mid, 1'b0} : {quotient_minus_mid, ~digit_low[0]};
-        fraction <= fraction_in;
+        fraction <= fraction_before;
       end
     end
   end
