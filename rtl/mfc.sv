@@ -1,6 +1,6 @@
 // Motion-field cleanup filter, a guided cost-volume filter over candidate lanes.
 module mfc #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +28,7 @@ module mfc #(
   assign unused_tdata = in_tdata[255:176];
   assign scan_out = 8'd0;
 
-  // References of candidates at or above LANES are registered but never read.
+  // References of candidates at or above LANES are never read, so synthesis drops their port registers.
   if (LANES < 6) begin : gen_unused_references
     /* verilator lint_off UNUSEDSIGNAL */
     logic [24*(6-LANES)-1:0] unused_references;
