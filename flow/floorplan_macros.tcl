@@ -51,14 +51,12 @@ foreach {name x_name y_name orient} $placement {
 # KEEP-OUTS
 # A hard blockage one halo wide around every macro keeps cells off the pin
 # edges, where the router needs the M4 tracks to reach 521 pins a macro.
-set halo $::env(MFC_MACRO_HALO)
+set halo_dbu [expr {round($::env(MFC_MACRO_HALO) * $dbu)}]
 foreach {name x_name y_name orient} $placement {
   set box [[find_macro $name] getBBox]
-  set lx [expr {max([$box xMin] - round($halo * $dbu), [$core xMin])}]
-  set ly [expr {max([$box yMin] - round($halo * $dbu), [$core yMin])}]
-  set ux [expr {min([$box xMax] + round($halo * $dbu), [$core xMax])}]
-  set uy [expr {min([$box yMax] + round($halo * $dbu), [$core yMax])}]
-  odb::dbBlockage_create $block $lx $ly $ux $uy
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo_dbu, [$core xMin])}] [expr {max([$box yMin] - $halo_dbu, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo_dbu, [$core xMax])}] [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
 }
 
 # CHANNELS
@@ -69,8 +67,8 @@ foreach {west east} {u_sp_lo_even u_sp_lo_odd u_sp_hi_even u_sp_hi_odd} {
   set west_box [[find_macro $west] getBBox]
   set east_box [[find_macro $east] getBBox]
   set channel [odb::dbBlockage_create $block \
-    [expr {[$west_box xMax] + round($halo * $dbu)}] [$west_box yMin] \
-    [expr {[$east_box xMin] - round($halo * $dbu)}] [$west_box yMax]]
+    [expr {[$west_box xMax] + $halo_dbu}] [$west_box yMin] \
+    [expr {[$east_box xMin] - $halo_dbu}] [$west_box yMax]]
   $channel setSoft
 }
 
@@ -78,7 +76,6 @@ foreach {west east} {u_sp_lo_even u_sp_lo_odd u_sp_hi_even u_sp_hi_odd} {
 # Rows left between a macro's keep-out and its neighbour or the core edge
 # are blocked where they are shorter than 10 um, too short for useful logic
 # and a tap cell at each end. The core edges count as macros of no width.
-set halo_dbu [expr {round($halo * $dbu)}]
 set shortest_row [expr {round(10.0 * $dbu)}]
 set macro_rows [list \
   [expr {round($north_y * $dbu) - $halo_dbu}] [$core yMax] {u_fp_even u_sp_lo_even u_sp_lo_odd} \

@@ -13,18 +13,23 @@ set flops [lsort -integer -index 2 $flops]
 set flop_count [llength $flops]
 
 # CHAINS
-# The flip-flops are cut into eight horizontal bands of equal count. Each
-# chain runs west along the upper half of its band and back east along the
-# lower half, so that it starts and ends at the east edge, where the scan
-# ports are.
+# The flip-flops are cut into eight horizontal bands of equal count, one a
+# chain, and each band into six strips. A chain runs west along its top
+# strip, east along the next and so on, so that it starts and ends at the
+# east edge, where the scan ports are. Strips of a few micrometres keep the
+# vertical hops between neighbours short.
+set strip_count 6
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * $flop_count / $chain_count}]
-  set band [lrange $flops $first [expr {$last - 1}]]
-  set middle [expr {[llength $band] / 2}]
-  set outward [lsort -integer -decreasing -index 1 [lrange $band $middle end]]
-  set homeward [lsort -integer -index 1 [lrange $band 0 [expr {$middle - 1}]]]
-  set order [concat $outward $homeward]
+  set band [lreverse [lrange $flops $first [expr {$last - 1}]]]
+  set order {}
+  for {set strip 0} {$strip < $strip_count} {incr strip} {
+    set strip_first [expr {$strip * [llength $band] / $strip_count}]
+    set strip_last [expr {($strip + 1) * [llength $band] / $strip_count - 1}]
+    set direction [expr {$strip % 2 ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 [lrange $band $strip_first $strip_last]]
+  }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
