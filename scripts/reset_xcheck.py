@@ -131,9 +131,10 @@ def find_instances(path, top, cell):
 
     def walk(module, prefix):
         for master, name in modules.get(module, []):
-            reference = prefix + [path_segment(name)]
+            reference = prefix + [name]
             if master == cell:
-                found.append((".".join(reference), name.lstrip("\\")))
+                found.append((".".join(path_segment(part) for part in reference),
+                              ".".join(part.lstrip("\\") for part in reference)))
             elif master in modules:
                 walk(master, reference)
 
