@@ -3,14 +3,18 @@ CHECKS_RESULTS ?= build/orfs/results/asap7/mfc/base
 
 # FOUR-STATE RESET
 XCHECK_NETLIST ?= $(CHECKS_RESULTS)/1_synth.v
+XCHECK_FINAL ?= $(CHECKS_RESULTS)/6_final.v
 
-.PHONY: reset-xcheck reset-xcheck-netlist
+.PHONY: reset-xcheck reset-xcheck-netlist reset-xcheck-final
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
 reset-xcheck-netlist:
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST)
+
+reset-xcheck-final:
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(XCHECK_FINAL) --work build/checks/reset_xcheck_final
 
 # SCAN SHIFT
 SCAN_DATABASE ?= $(CHECKS_RESULTS)/6_final.odb
@@ -30,6 +34,14 @@ timing-targets:
 	$(PYTHON) scripts/check_timing_targets.py --database $(TIMING_DATABASE) $(TIMING_ARGS)
 
 # ALL OWN CHECKS
+# Every check runs even when an earlier one fails, and any failure fails the target.
+OWN_CHECKS := reset-xcheck reset-xcheck-netlist reset-xcheck-final scan-shift timing-targets
+
 .PHONY: own-checks
 
-own-checks: reset-xcheck reset-xcheck-netlist scan-shift timing-targets
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
