@@ -23,13 +23,19 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff-coverage
 
 include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff-early
 
+# The command's verdict and the own checks both decide, so both run.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run

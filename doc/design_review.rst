@@ -32,7 +32,7 @@ First review
      - high
      - Stage gate enable is "not stalled or in reset". Port registers, skid, ``in_tready`` and the egress
        valid bit run on the ungated clock.
-     - ``test=reset`` (``out_ready`` low through the reset), ``scripts/reset_xcheck`` (Icarus, four-state)
+     - ``test=reset`` (``out_ready`` low through the reset), ``scripts/reset_xcheck.py`` (Icarus, four-state)
    * - R3
      - The score used the guide of the wrong column. Output (4, 4) completes with beat (8, 8), whose oldest
        history row is I(4, 8). A fixed delay fails with input bubbles.
@@ -75,9 +75,9 @@ Lesser observations of the first review:
        negated square, so the directed stream reaches the carry at D = 262,146 and at every power of two.
      - ``test_reciprocal_carry``, ``test=directed``
    * - An empty mask gave index 0 and score 32767, which lane 0 can also produce. It now gives index 7.
-     - ``test_empty_mask``, ``test=directed``
+     - ``test_argmin_empty_mask``, ``test=directed``
    * - An integer b rounded away the fraction of the mean cost. a is Q1.9 and b Q9.1.
-     - ``test_flat_guide_b_resolution``
+     - ``test_flat_guide_keeps_half_of_b``
    * - The shortest stripe is 9 rows of 10 columns.
      - ``test=short_stripe``, ``test=illegal_config``
    * - The quadrant copies of the registered ready must not merge in synthesis.
@@ -110,17 +110,17 @@ Second review
        Q9.1 clipped to 511, so a candidate of mean cost 7.5 beat one of cost 4.
      - high
      - b and the score measure the guide from 128. b then stays between about -128 and 143.
-     - ``test_bright_checkerboard``, ``test=bright_b``
+     - ``test_bright_checkerboard_candidate_one_wins``, ``test=bright_b``
    * - S2
      - Configuration after reset was undefined, so a user and the block could disagree on the width, and a
        power-up width could be odd.
      - high
      - Reset discards the current and pending configuration. Pixel beats are dropped until a
        configuration beat arrives.
-     - ``test_reset_drops_pixels``, ``test=reset``
+     - ``test_reset_drops_pixels_until_configuration``, ``test=reset``
    * - S3
      - An enabled lane can score 32767, the value that marked an empty mask, so an argmin that gives
        disabled lanes 32767 returns the wrong index.
      - medium
      - Enable bits are compared before scores, and only index 7 marks an empty mask.
-     - ``test_saturated_lane_with_lower_lanes_masked``, ``test=saturated_lane``
+     - ``test_argmin_saturated_lane_with_lower_lanes_masked``, ``test=saturated_lane``

@@ -1,0 +1,36 @@
+# ROUTE STAGE INPUTS
+ROUTE_INPUTS :=
+FINAL_INPUTS := flow/final_report_pre.tcl
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(ROUTE_INPUTS) FORCE
+	$(write_stamp)
+
+$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route $(FLOW_COMMON) $(FINAL_INPUTS) FORCE
+	$(write_stamp)
+
+# GLOBAL ROUTE
+# Timing repair at both corners runs after global routing, on the routed
+# parasitics estimate, before the detailed router fixes the wires.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+
+.PHONY: grt
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+.PHONY: final
+final: $(FLOW_RESULTS)/6_final.gds
