@@ -11,7 +11,10 @@ FLOW_THREADS ?= 8
 # every SDF cell, so that timing repair may size the scan flip-flops.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Every ORFS call holds a lock on the work folder, so that two make runs in
+# one checkout take turns instead of writing the same results and logs.
+$(shell mkdir -p $(FLOW_WORK))
+ORFS := flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
