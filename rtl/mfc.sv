@@ -28,15 +28,6 @@ module mfc #(
   assign unused_tdata = in_tdata[255:176];
   assign scan_out = 8'd0;
 
-  // References of candidates at or above LANES are never read, so synthesis drops their port registers.
-  if (LANES < 6) begin : gen_unused_references
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [24*(6-LANES)-1:0] unused_references;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign unused_references = beat_data_s1[175:32+24*LANES];
-  end
-
   // CONTROL
   logic                        reset_active;
   logic [3:0]                  stall;
@@ -64,6 +55,15 @@ module mfc #(
   logic [LANES-1:0]            mask_s28;
   logic                        result_valid_s30;
   logic                        end_of_stripe_s30;
+
+  // References of candidates at or above LANES are never read, so synthesis drops their port registers.
+  if (LANES < 6) begin : gen_unused_references
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24*(6-LANES)-1:0] unused_references;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_references = beat_data_s1[175:32+24*LANES];
+  end
 
   mfc_control #(
     .LANES (LANES)

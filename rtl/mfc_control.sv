@@ -312,16 +312,17 @@ module mfc_control #(
 
   always_ff @(posedge back_clk) begin
     if (reset_active) begin
+      pass2_column <= 7'd0;
       pass2_access_s23 <= 1'b0;
       pass2_access_s24 <= 1'b0;
       pass2_valid_s25 <= 1'b0;
     end else begin
+      if (back_valid[22]) begin
+        pass2_column <= next_column;
+      end
       pass2_access_s23 <= back_valid[22] & (next_column >= 7'd2);
       pass2_access_s24 <= pass2_access_s23;
       pass2_valid_s25 <= pass2_access_s24;
-    end
-    if (back_valid[22]) begin
-      pass2_column <= next_column;
     end
     pass2_bank_s23 <= next_column[0];
     pass2_address_s23 <= next_column[6:1] - 6'd1;
