@@ -10,6 +10,21 @@ proc fail {message} {
 # DESIGN
 read_db $results/3_3_place_gp.odb
 
+# FLOW LOGS
+# The stages read the SDC as well, and a name in it that matches nothing
+# shows in their logs as a warning that quotes the name.
+set stage_logs [glob -nocomplain $::env(LOG_DIR)/1_synth.log $::env(LOG_DIR)/2_*.log $::env(LOG_DIR)/3_*.log]
+if {![llength $stage_logs]} {
+  fail "no stage logs in $::env(LOG_DIR)"
+}
+foreach log_file $stage_logs {
+  set stream [open $log_file]
+  foreach line [regexp -all -inline -line {^.*WARNING STA-\d+\].*(?:'[^']*' not found|no valid objects).*$} [read $stream]] {
+    fail "[file tail $log_file]: $line"
+  }
+  close $stream
+}
+
 # MACROS
 set block [ord::get_db_block]
 set core [$block getCoreArea]
