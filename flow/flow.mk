@@ -78,8 +78,10 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/2_floorpl
 	rm -f $(FLOW_RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
 .PHONY: place
-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+place: $(PLACED_ODB)
 
 # PLACEMENT REPORT
 # Slack at both corners after global placement, and the failing endpoints
