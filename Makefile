@@ -27,6 +27,8 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # SIGN-OFF
+PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff-early
 
