@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup slack at SS, hold is the worst hold slack at FF
+before the stage's own hold repair unless noted, and area is standard-cell area without macros. Slack
+before detailed routing rests on estimated parasitics and on the SRAM's typical-only timing view, so it is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - record
+   * - R1
+     - ``4b2d763``
+     - synthesis, ``LANES`` = 6
+     -
+     -
+     -
+     -
+     -
+     - 9,600
+     - ``01_trial_synthesis.rst``
+   * - R2
+     - ``4b2d763``
+     - global placement, ``LANES`` = 6
+     - +42.8
+     - 0
+     - -10.5
+     -
+     -
+     - 10,288
+     - ``02_placement.rst``
+   * - R3
+     - ``bb55159``
+     - global placement, ``LANES`` = 4
+     - +111.2
+     - 0
+     - -7.1
+     -
+     -
+     - 7,324
+     - ``02_placement.rst``
+   * - R4
+     - ``f6621a8``
+     - clock tree and global route, ``LANES`` = 4
+     - no violation after repair
+     - 0
+     - repaired (5,641 + 97 buffers)
+     - 0
+     -
+     - 7,911
+     - ``03_clock_tree.rst``
