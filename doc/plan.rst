@@ -95,3 +95,49 @@ Test
 Full scan in eight balanced chains. Flip-flops are mapped to DFFHQN in synthesis and swapped to SDFH by
 script after the floorplan, then stitched by location after global placement, entering and leaving on the
 east edge. SDFH has only an inverted output, so each chain inverts.
+
+Floorplan
+---------
+
+The core is sized from the synthesised cell area after the scan swap and the macro area at 56%
+utilisation, near square, with the height a multiple of 2.16 um so that macros flush with the north and
+south edges have their M4 pins on track (``flow/floorplan_size.tcl``). At ``LANES`` = 4 the netlist holds
+about 7,600 um\ :sup:`2` of cells and the six macros 9,337 um\ :sup:`2` (33.25 x 46.8 um each), which
+gives a core of 174.96 x 172.80 um and a die of 179.28 x 177.12 um, an aspect of 1.01.
+
+.. code-block:: text
+
+    north
+    +----------------------------------------------------------+
+    |[fp_even]>      [sp_lo_even]> ch <[sp_lo_odd]               |
+    |                                                          |
+    W  ingress, Hamming,    lanes, guide statistics,    argmin, E
+    |  first pass           reciprocal, second pass     egress  |
+    |                                                          |
+    |[fp_odd]>       [sp_hi_even]> ch <[sp_hi_odd]               |
+    +----------------------------------------------------------+
+    south (clk and rst_n between fp_odd and sp_hi_even)
+
+- The fakeram pins all lie on the macro's west edge on M4, so a macro whose pins face east is mirrored
+  (MY). The first-pass macros face east into the ingress and first-pass logic. Each second-pass pair faces
+  a 20 um channel just east of the centre, which a soft blockage keeps clear in global placement.
+- A hard keep-out of 2.16 um surrounds each macro, and rows shorter than 10 um beside a macro are blocked,
+  since they get no tap and hold no useful logic.
+- Ingress pins are on the west edge, egress and scan pins on the east edge, and clock and reset on the
+  south edge between ``u_fp_odd`` and ``u_sp_hi_even``.
+- Signals route on M2 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows, M5 straps at 5.4 um pitch run over the macros and land on their M4
+supply bars, M6 and M7 straps lead up to a mesh of 1.6 um straps on M8 and M9 at 10.8 um pitch, where the
+block's supply pins are. The V6 and V8 via arrays use a cut pitch of 0.078 um and 0.114 um, since the
+stock arrays break the cut spacing of the rule deck. The static drop limit is 3% of the supply per rail,
+with 3 mW per SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANES`` = 4 with the outline above. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.

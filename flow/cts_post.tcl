@@ -90,6 +90,8 @@ dict for {inst_name net_name} $sram_clock_nets {
 }
 global_connect
 
+source [file join [file dirname [info script]] cts_balance.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays now refer to the mean clock arrival at the registers.
 set ::clock_tree_built 1

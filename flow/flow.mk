@@ -26,7 +26,7 @@ FLOW_COMMON := $(FLOW_CONFIG) flow/parasitics.tcl
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/mfc_func.sdc flow/scan_swap.tcl
 FLOORPLAN_INPUTS := flow/util.tcl flow/floorplan_size.tcl flow/floorplan_macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/global_place_post.tcl
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl
 
 define write_stamp
 	@mkdir -p $(FLOW_STAMPS)
