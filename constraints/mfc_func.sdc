@@ -31,7 +31,11 @@ if {![info exists ::env(MFC_SCAN_ENABLE_FREE)]} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing model is written without the driving cell, since
+# write_timing_model would add its delay to every arc (flow/views.tcl).
+if {![info exists ::env(MFC_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]

@@ -34,3 +34,20 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_route.odb
 
 .PHONY: final
 final: $(FLOW_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty and SPEF at SS and FF, netlist and SDC of the
+# routed block, each timing view from a session with one corner.
+VIEWS := build/views
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in ss ff; do \
+	  MFC_VIEW_CORNER=$$corner MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mfc.gds
+	cp constraints/mfc_func.sdc $(VIEWS)/mfc_func.sdc
+	cp constraints/mfc_shift.sdc $(VIEWS)/mfc_shift.sdc
