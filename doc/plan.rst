@@ -131,7 +131,7 @@ Power grid
 ----------
 
 Rails on M1 and M2 follow the rows, M5 straps at 5.4 um pitch run over the macros and land on their M4
-supply bars, M6 and M7 straps lead up to a mesh of 1.6 um straps on M8 and M9 at 10.8 um pitch, where the
+supply bars, M6 and M7 straps connect to a mesh of 1.6 um straps on M8 and M9 at 10.8 um pitch, where the
 block's supply pins are. The V6 and V8 via arrays use a cut pitch of 0.078 um and 0.114 um, since the
 stock arrays break the cut spacing of the rule deck. The static drop limit is 3% of the supply per rail,
 with 3 mW per SRAM.
