@@ -1,5 +1,6 @@
 include = "signoff/mfc.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/orfs/results/asap7/mfc/base/1_synth.v"
