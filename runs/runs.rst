@@ -59,3 +59,13 @@ an estimate.
      -
      - 7,911
      - ``03_clock_tree.rst``
+   * - R5
+     - ``a1f7ec7``
+     - clock tree and global route, frozen RTL, balanced SRAM clocks
+     - +3.9 after repair
+     - 0
+     - repaired (5,223 + 117 buffers)
+     - 0
+     -
+     -
+     - ``04_clock_balance.rst``
