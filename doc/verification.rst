@@ -1,0 +1,83 @@
+Verification
+============
+
+The block is checked against the Python model in ``model/mfc_model.py``, which is the executable form of
+the interface specification. The model's own tests (``model/test_mfc_model.py``, pytest) work the
+arithmetic corners by hand. ``model/gen_cases.py`` writes the bench's vectors into ``tests/cases/``, for the
+lane count that ``rtl/mfc.sv`` sets, and asserts that each targeted condition occurs in its stream.
+
+Testbench
+---------
+
+``tb/mfc_tb.sv`` was written from the specification, not from the RTL. It replays a case from reset, adds
+its own timing (input bubbles, ready patterns, resets), and checks every cycle:
+
+- every result bit-exact and in order, with none lost, repeated or extra,
+- ``out_valid`` only when ``out_ready`` was high two cycles before, and ``out_data`` held while
+  ``out_valid`` is low,
+- ``in_tready`` as the specification states it, and both ``in_tready`` and ``out_valid`` low during the
+  internal reset,
+- the end-of-stripe bit against the geometry of the configuration beats it sent,
+- the latency of every result that saw no stall, at most 35 cycles.
+
+================================  =======================================================================
+run                               traffic
+================================  =======================================================================
+``test=workload``                 valid and ready always high, prints the throughput and latency figures
+``test=backpressure +seed=1``     ready low in long drops and random stretches (over 30% of cycles)
+``test=toggle``                   ready toggling every cycle for long stretches
+``test=config_switch``            configuration beats early in a stripe, changing mask and epsilon
+``test=illegal_config``           out-of-range fields and reserved bits
+``test=short_stripe``             9 x 10 stripes with input bubbles over a guide that changes along a row
+``test=directed``                 reciprocal carry, empty mask, ties, saturation, clip of the cost, wide
+                                  spread of the b numerator, negative winning scores on every lane
+``test=bright_b``                 bright checkerboard of the second review
+``test=saturated_lane``           a lane at 32767 with lower lanes masked
+``test=reset``                    resets in mid-stripe with ``out_ready`` low through them, and a beat in
+                                  the first cycle after each reset
+================================  =======================================================================
+
+The sign-off command runs the bench on the RTL, on the synthesised netlist and on the final netlist
+(from three random starts and from all ones), measures coverage, and draws mutants.
+
+Mutants that survive
+--------------------
+
+Of the mutants drawn by the sign-off command, three survive. Each was looked at, and none can be seen at
+the ports.
+
+- ``rtl/mfc_lane.sv`` line 51, a bit of the first carry-save level of the division by 6400 in lane 2. The
+  inverted bit is a constant zero there, so the mutant adds 16 to a 27-bit product whose low bits are
+  dropped. An exhaustive SAT check over all numerators in a scratch copy showed that b never changes.
+- ``rtl/mfc_sram_64x256.sv`` line 11, bit 57 of the first-pass write data, which is the cost field of
+  candidate 4. At ``LANES`` = 4 no lane reads it, and the write-back shifts it out.
+- ``rtl/mfc_control.sv``, the reset value of ``pass2_access_s24``. It allows at most one extra
+  second-pass write and running-sum update at the reset, which leave the history before any valid result
+  reads it.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+   * - ``scripts/reset_xcheck.py``
+     - Icarus, four-state, from unknown registers and memories, with ``out_ready`` low through the reset:
+       no control output unknown after reset, the port rules, known results and SRAM controls. It runs on
+       the RTL and on netlists.
+   * - ``scripts/scan_shift.py``
+     - Icarus, scan shift at 100 MHz through all eight chains of the final netlist, with each chain's
+       length and inversion, and every flip-flop on a chain.
+   * - ``scripts/check_floorplan.py``
+     - utilisation, aspect, macro edges and orientation, keep-outs, pin sides, routing layers and the scan
+       chains, on the placed database.
+   * - ``scripts/check_timing_targets.py``
+     - clock skew over flip-flops and SRAM clock pins (80 ps), SLVT share (35%), hold-buffer area (8%), and
+       the stall and broadcast endpoints as one group with setup and hold slack at SS and FF.
+
+Each of these scripts was seen to fail on a bad input: a reset removed from a valid bit, a broken or
+unstitched chain, a mirrored macro and a moved pin, and a tree with too much skew.
+
+There is one level, so no flat timing across a hierarchy is needed.
