@@ -69,3 +69,13 @@ an estimate.
      -
      -
      - ``04_clock_balance.rst``
+   * - R6
+     - ``a1f7ec7``
+     - detailed route, GDS, sign-off (``rtl`` failed before ``[[retimed]]``)
+     - +56.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,125
+     - ``05_route_and_signoff.rst``

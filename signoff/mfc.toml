@@ -34,3 +34,7 @@ reason = "bits 255:176 of a beat are reserved, and bits 175:128 carry the refere
 what = "constant_output"
 names = ["out_data[20]", "out_data[21]", "out_data[22]", "out_data[23]", "out_data[24]", "out_data[25]", "out_data[26]", "out_data[27]", "out_data[28]", "out_data[29]", "out_data[30]", "out_data[31]"]
 reason = "unused bits of the result word, zero by the specification"
+
+[[retimed]]
+registers = ["gen_lane*.u_lane.sum_cost_delay*", "gen_lane*.u_lane.quotient_sum_s23*", "u_guide_stats.u_reciprocal.g_step*quotient_minus*", "u_control.row*", "u_control.front_end*", "u_control.pending_last_column*", "u_control.current_last_column*", "column_s1*"]
+reason = "synthesis renumbers the bits of the unpacked cost delay line and of these counters and flags, takes the stage-1 column through the top's net name, and drops register bits that are constant (the last column is always odd, and the lowest quotient bits of the carry-save stage are zero)"
