@@ -28,21 +28,20 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 # CLOCK ECO
 # The SRAM clock taps are set again from the extracted arrivals of the routed
-# block, and the changed clock nets are routed again. The routed database
-# before the ECO stays as 5_3_fillcell.odb, and the ECO's result becomes
-# 5_route.odb, which the final stage reads.
+# block, and the changed clock nets are routed again. The stage writes
+# 5_4_eco.odb beside the routed database and is not yet part of the path to
+# the GDS: its detailed route in a fresh session reroutes every net from its
+# guide instead of the changed ones alone.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_sram_clock.tcl
-	MFC_ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb MFC_ECO_OUTPUT=$@ \
+	MFC_ECO_INPUT=$(FLOW_RESULTS)/5_route.odb MFC_ECO_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_sram_clock.tcl \
 	  > $(FLOW_LOGS)/5_4_eco.log 2>&1
-	cp $@ $(FLOW_RESULTS)/5_route.odb
-	touch -r $@ $(FLOW_RESULTS)/5_route.odb
 
 .PHONY: eco
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 # FINAL DATABASE, NETLIST AND GDS
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_4_eco.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds

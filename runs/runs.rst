@@ -79,3 +79,13 @@ an estimate.
      - 0
      - 8,125
      - ``05_route_and_signoff.rst``
+   * - R7
+     - ``a1f7ec7``
+     - SRAM clock ECO on R6, stopped in detailed route
+     -
+     -
+     -
+     -
+     - 493,077 at 30% of the first pass
+     -
+     - ``06_clock_eco.rst``
