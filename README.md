@@ -3,39 +3,53 @@
 `mfc` is the motion-field cleanup filter of an automotive vision SoC: a guided cost-volume filter that takes
 one pixel beat per cycle from the optical-flow engine, computes a Hamming cost for each candidate vector,
 smooths each cost plane with two 5x5 guided-filter passes and sends out the index of the lowest filtered
-cost. It is hardened as one block on ASAP7 at 1.0 GHz with six fakeram7_64x256 line buffers and handed to
-the top level as routed GDS, LEF, SS/FF Liberty, netlist, SPEF and SDC.
+cost. It is hardened as one block on ASAP7 at 1.0 GHz with six fakeram7_64x256 line buffers and four
+candidate lanes (`LANES` = 4, set at trial synthesis), and handed to the top level as routed GDS, LEF,
+SS/FF Liberty, netlist, SPEF and SDC.
 
-![mfc after clock tree synthesis](runs/layout_cts.png)
+![mfc after routing](runs/layout_final.png)
 
 Macros (dark) sit on the north and south core edges, the second-pass pairs face a shared channel (yellow),
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops.
 
-**Status: not signed off.** The design runs through routing in the flow. The full `signoff` run and the
-open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The routed block (run R6) passes every check of `signoff` and every own check but one: the clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS against the 80 ps target. It is listed in `signoff/pending`. The design and flow behind the figures are those of commit `a1f7ec7`, signed off with the configuration in `signoff/mfc.toml` as committed here.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst), at the commit given there.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst) (run R6, a full `signoff run signoff/mfc.toml` and `make own-checks` on its final database).
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| clock | 1.0 GHz, one clock | 1.0 GHz, setup met after global routing at SS (estimated parasitics) | R4 |
-| throughput | one pixel per cycle | 1,000 pixel beats per 1,000 offered cycles | bench `test=workload` |
-| latency | at most 35 cycles | 31 cycles | bench `test=workload` |
-| randomized backpressure | ready low on at least 30% of cycles, bit-exact | 54% low, bit-exact, no lost or repeated beat | bench `test=backpressure +seed=1` |
-| cells | about 52,000 (estimate) | 50,789 after synthesis at `LANES` = 4 | R3 |
-| starting utilization | 56% | 55.94% (core 172.4 x 172.8 um) | R3 |
-| aspect | within 1.3:1 | 1.00 | R3 |
-| pin sides | ingress west, egress and scan east | as required, `scripts/check_floorplan.py` | R3 |
-| routing layers | signals M1 to M7, M8 and M9 power | as required | R3 |
-| scan | eight chains, clock gating | eight chains of 871 or 872 flip-flops, 15 clock gates | R3 |
-| skew | 80 ps | 134.8 ps at SS, 96.4 ps at FF (placement parasitics), open | R4 |
-| SLVT share | at most 35% of cells | 14.0% | R4 |
-| hold buffers | under 8% of cell area | 4.9% after the clock tree | R4 |
-| static IR drop | 3% per rail | not measured yet | |
-| stall and broadcast group | positive setup and hold slack at SS and FF | +103.5 / +55.7 ps at SS, +516.6 / +17.8 ps at FF (placement parasitics) | R4 |
+| target | requirement | measured |
+|---|---|---|
+| clock | 1.0 GHz, one clock | 1.0 GHz |
+| setup slack | positive at SS, 5% OCV, 30 ps uncertainty | +56.6 ps (func, SS), +349.4 ps (func, FF), shift +5.67 ns |
+| hold slack | positive at SS and FF, 10 ps uncertainty | +5.1 ps (FF), +29.2 ps (SS) |
+| skew | 80 ps | **81.7 ps at SS, 46.6 ps at FF (open)**; `signoff`'s own clock skew figure is 59.2 ps |
+| modes | functional, scan shift at 100 MHz | both timed at SS and FF by `signoff` |
+| scan | full scan in eight chains, clock gating | eight chains of 871 or 872 flip-flops (shift simulated through all), 15 clock gates |
+| port budgets | ingress input 450 ps, egress output 400 ps | in the SDC from the mean clock arrival, port skew 39.9 ps |
+| pin sides | ingress west, egress and scan east | as required (`scripts/check_floorplan.py`) |
+| starting utilization | 56% | 55.98% at the floorplan |
+| aspect | within 1.3:1 | 1.01 (core 174.96 x 172.80 um, die 179.28 x 177.12 um) |
+| routing layers | signals M1 to M7, M8 and M9 power | signal wire on M2 to M7 only |
+| 18.6% share | at most 35% of cells | 18.6% |
+| hold buffers | under 8% of cell area | 4.6% (5,098 buffers, 372 um2) |
+| static IR drop | 3% per rail, 3 mW per SRAM | 1.22% (8.5 mV), estimate from the SRAM's typical view and 3 mW per SRAM |
+| stall and broadcast group | positive setup and hold at SS and FF, no exception | 838 endpoints, setup +150.8 / +498.8 ps, hold +74.3 / +20.8 ps (SS / FF) |
+| throughput | one pixel per cycle | 1,000 pixel beats per 1,000 offered cycles |
+| latency | at most 35 cycles | 31 cycles |
+| backpressure | ready low on at least 30% of cycles, bit-exact | 54% low, bit-exact, no lost or repeated beat |
+| cells | about 52,000 (estimate) | 53,405 after synthesis with scan, 59,007 placed |
+
+## Open items
+
+- Clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS (target 80 ps). Both ends are SRAM clock
+  pins, whose taps are set at the clock tree stage from placement parasitics. The ECO stage that sets them
+  again from the routed arrivals (`make eco`) was stopped in its detailed route (`runs/06_clock_eco.rst`).
+- Timing of paths through the SRAMs rests on the macro's typical-only view with a 10% derate, so those
+  slacks and the IR drop are estimates.
+- The design carries four candidate lanes of the planned six: trial synthesis gave about 9,050 cells a lane,
+  so four lanes come nearest the 52,000-cell estimate (`runs/01_trial_synthesis.rst`).
 
 ## Layout of the repository
 
@@ -45,13 +59,14 @@ Figures come from the runs named in [runs/runs.rst](runs/runs.rst), at the commi
 | `sim/` | simulation model of the fakeram7_64x256 macro |
 | `model/` | bit-exact Python reference model, its tests, and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
+| `tests/xcheck/`, `tests/scan/` | benches of the four-state reset check and the scan shift check |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and the floorplan, power grid, pin, scan and clock tree hooks |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets |
+| `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, plan and design review (reStructuredText) |
-| `runs/` | run table, run records and layout pictures |
+| `doc/` | specification, plan, design review and verification (reStructuredText) |
+| `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
 ## Building and testing
 
@@ -60,16 +75,15 @@ KLayout, Python 3 with pytest, and the `signoff` command, which is the project's
 
 The test command is `make ci` (it runs `.ci/run`): model tests, the bench, mutants and coverage through
 `signoff`, the four-state reset check, the flow through global placement with its checks, and the early
-sign-off run on the placed database.
-
-Other targets:
+sign-off run on the placed database. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
-| `make function` | `signoff` lock, design, bench and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saved as a database |
+| `make function`, `make coverage` | `signoff` lock, design, bench and mutants, and coverage |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saved as a database |
 | `make place-check` | constraints in each mode, macros, supply and the floorplan and scan targets |
+| `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the own checks |
-| `make own-checks` | four-state reset, scan shift and timing-target scripts |
+| `make own-checks` | four-state reset, scan shift and timing-target scripts on the final database |
 
 `build/` holds all results and is not committed.
