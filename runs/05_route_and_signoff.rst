@@ -1,5 +1,5 @@
-Detailed route and the first sign-off run
-=========================================
+Detailed route and sign-off
+===========================
 
 R6 took R5 through detailed routing, fill, the final report and the GDS, on seven threads beside other
 runs. The router converged in seven iterations and 61 minutes::
@@ -27,6 +27,21 @@ renumbers the bits of the lanes' unpacked cost delay line (``sum_cost_delay [7:2
 and drops register bits that are constant (bit 0 of the last column, the lowest quotient bits of the
 carry-save stage in b). Every failing point comes through those registers. They are now listed under
 ``[[retimed]]`` in ``signoff/mfc.toml``, so that what they feed rests on the tool's random runs.
+
+With that entry, a second full run on the same database (``signoff run signoff/mfc.toml -j 14 --record``)
+passed every check::
+
+    PASS  rtl          7 of 7 items passed, 1125 s
+            note: not a full proof: 154 of 22633 compare points rest on 20000 random cycles (gen_lane[0].u_lane.b_s24[8], ...)
+    PASS  gatesim      20 of 20 items passed, 332 s
+    PASS  slack        36 of 36 items passed, 231 s
+    PASS  drc          3 of 3 items passed, 865 s
+    PASS  ir           2 of 2 items passed, 813 s
+    SIGNOFF PASS mfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The DRC deck ran on 65 of the die's 324 windows, as the command draws them, and 30,846 markers of 19 rules
+that stock blocks also break were not judged. The SRAM is a black box in DRC and LVS, and its timing and
+power rest on a typical-only view. Its figures are in ``runs/signoff.csv``.
 
 Figures of R6 from the run's report:
 

@@ -71,7 +71,7 @@ an estimate.
      - ``04_clock_balance.rst``
    * - R6
      - ``a1f7ec7``
-     - detailed route, GDS, sign-off (``rtl`` failed before ``[[retimed]]``)
+     - detailed route, GDS, ``SIGNOFF PASS`` (after ``[[retimed]]``), skew 81.7 ps open
      - +56.6
      - 0
      - +5.1

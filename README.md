@@ -13,7 +13,7 @@ Macros (dark) sit on the north and south core edges, the second-pass pairs face 
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops.
 
-**Status: not signed off.** The routed block (run R6) passes every check of `signoff` and every own check but one: the clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS against the 80 ps target. It is listed in `signoff/pending`. The design and flow behind the figures are those of commit `a1f7ec7`, signed off with the configuration in `signoff/mfc.toml` as committed here.
+**Status: not signed off.** On the routed block (run R6) `signoff run signoff/mfc.toml` gives SIGNOFF PASS, and every own check passes but one: the clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS against the 80 ps target. It is listed in `signoff/pending`. The design and flow behind the figures are those of commit `a1f7ec7`, signed off with the configuration in `signoff/mfc.toml` as committed here.
 
 ## Targets and results
 
