@@ -41,13 +41,22 @@ Figures come from the runs named in [runs/runs.rst](runs/runs.rst) (run R6, a fu
 | backpressure | ready low on at least 30% of cycles, bit-exact | 54% low, bit-exact, no lost or repeated beat |
 | cells | about 52,000 (estimate) | 53,405 after synthesis with scan, 59,007 placed |
 
+## RTL freeze
+
+The RTL is frozen at commit `358c872` (`LANES` = 4), with the outline that 56% utilisation gives: core
+174.96 x 172.80 um (30,233 um2), die 179.28 x 177.12 um (31,754 um2). After the freeze an RTL change needs
+a reason from a report, a review finding or a failing test.
+
 ## Open items
+
 
 - Clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS (target 80 ps). Both ends are SRAM clock
   pins, whose taps are set at the clock tree stage from placement parasitics. The ECO stage that sets them
   again from the routed arrivals (`make eco`) was stopped in its detailed route (`runs/06_clock_eco.rst`).
 - Timing of paths through the SRAMs rests on the macro's typical-only view with a 10% derate, so those
   slacks and the IR drop are estimates.
+- The flow, `signoff` and the own checks were run stage by stage in one work tree (`runs/runs.rst`), not yet
+  as one `make signoff` from a clean clone.
 - The design carries four candidate lanes of the planned six: trial synthesis gave about 9,050 cells a lane,
   so four lanes come nearest the 52,000-cell estimate (`runs/01_trial_synthesis.rst`).
 
