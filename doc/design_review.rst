@@ -117,7 +117,8 @@ Second review
      - high
      - Reset discards the current and pending configuration. Pixel beats are dropped until a
        configuration beat arrives.
-     - ``test_reset_drops_pixels_until_configuration``, ``test=reset``
+     - ``test_reset_drops_pixels_until_configuration``, ``test=reset`` (after a mid-stripe reset),
+       ``test=short_stripe`` (pixel beats ahead of the first configuration after power-up)
    * - S3
      - An enabled lane can score 32767, the value that marked an empty mask, so an argmin that gives
        disabled lanes 32767 returns the wrong index.
