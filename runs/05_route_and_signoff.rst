@@ -89,3 +89,7 @@ Both ends of the spread are SRAM clock pins. The clock tree stage chose their ta
 parasitics, and the routed arrivals differ. The flip-flops alone span 292 to 351 ps (mean of early and late
 arrival, extracted). The ECO stage ``flow/eco_sram_clock.tcl`` moves each SRAM clock buffer one stage up or
 down its chain by the routed arrivals, and routes the changed clock nets again.
+
+After this run the short-stripe case gained three pixel beats ahead of its first configuration beat, to test
+the drop after the power-up reset. The bench, coverage and mutants were run again on the RTL with the new
+vectors and passed (same three survivors). Gate simulation of the netlists was not run again with them.
