@@ -92,4 +92,5 @@ down its chain by the routed arrivals, and routes the changed clock nets again.
 
 After this run the short-stripe case gained three pixel beats ahead of its first configuration beat, to test
 the drop after the power-up reset. The bench, coverage and mutants were run again on the RTL with the new
-vectors and passed (same three survivors). Gate simulation of the netlists was not run again with them.
+vectors and passed (same three survivors), and so did gate simulation of the synthesised and final
+netlists (``signoff run --only gatesim``, 20 of 20 items).
