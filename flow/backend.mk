@@ -1,6 +1,6 @@
 # ROUTE STAGE INPUTS
 ROUTE_INPUTS :=
-FINAL_INPUTS := flow/final_report_pre.tcl
+FINAL_INPUTS := flow/final_report_pre.tcl flow/eco_clock_vt.tcl
 
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(ROUTE_INPUTS) FORCE
 	$(write_stamp)
@@ -41,9 +41,14 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_sram_clock.tcl
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 # FINAL DATABASE, NETLIST AND GDS
+# The clock Vt ECO swaps the flavour of SRAM clock buffers that fall outside
+# the flip-flops' clock arrivals, in place on the final database, before the
+# GDS is streamed.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	MFC_ECO_RESULTS=$(FLOW_RESULTS) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit flow/eco_clock_vt.tcl > $(FLOW_LOGS)/6_eco_clock_vt.log 2>&1
 	$(ORFS) do-gds
 
 .PHONY: final

@@ -23,4 +23,4 @@ wires, derates) should be made equal before the next try. The next try should al
 wiring fixed, as the routed block's own incremental flow does, or reroute the changed nets alone.
 
 The ``eco`` target writes ``5_4_eco.odb`` beside the routed database and is not part of the path to the
-GDS. The skew miss stands in ``signoff/pending``.
+GDS. The skew was closed instead by the Vt swap of ``runs/07_clock_vt_eco.rst``.

@@ -89,3 +89,13 @@ an estimate.
      - 493,077 at 30% of the first pass
      -
      - ``06_clock_eco.rst``
+   * - R8
+     - ``a1f7ec7`` and the ECO stage
+     - R6 with the SRAM clock Vt ECO, GDS, ``SIGNOFF PASS``, own checks pass
+     - +56.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,125
+     - ``07_clock_vt_eco.rst``

@@ -7,9 +7,9 @@ mfc,core_area_um2,30233.1
 mfc,die_area_um2,31754.1
 mfc,excepted_endpoints,0
 mfc,exceptions,2
-mfc,hold_slack_ns,0.005148
+mfc,hold_slack_ns,0.005203
 mfc,period_ns,1
-mfc,power_mw,70.2258
+mfc,power_mw,70.2261
 mfc,setup_slack_ns,0.056608
 mfc,synth_cells,53405
 mfc,timed_endpoints,30298

@@ -13,18 +13,22 @@ Macros (dark) sit on the north and south core edges, the second-pass pairs face 
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops.
 
-**Status: not signed off.** On the routed block (run R6) `signoff run signoff/mfc.toml` gives SIGNOFF PASS, and every own check passes but one: the clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS against the 80 ps target. It is listed in `signoff/pending`. The design and flow behind the figures are those of commit `a1f7ec7`, signed off with the configuration in `signoff/mfc.toml` as committed here.
+**Status: `signoff` passes, own checks pass.** On the routed block with its clock ECO (run R8),
+`signoff run signoff/mfc.toml` gives SIGNOFF PASS and every own check passes. The flow ran stage by stage
+in one work tree; the one-command rebuild from a clean clone (`make signoff`) has not been run yet, so the
+design is not yet declared signed off. The design and flow are those of commit `a1f7ec7` with the clock
+ECO stage of `flow/eco_clock_vt.tcl`, signed off with `signoff/mfc.toml` as committed here.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst) (run R6, a full `signoff run signoff/mfc.toml` and `make own-checks` on its final database).
+Figures come from run R8 in [runs/runs.rst](runs/runs.rst): a full `signoff run signoff/mfc.toml` and `make own-checks` on its final database.
 
 | target | requirement | measured |
 |---|---|---|
 | clock | 1.0 GHz, one clock | 1.0 GHz |
 | setup slack | positive at SS, 5% OCV, 30 ps uncertainty | +56.6 ps (func, SS), +349.4 ps (func, FF), shift +5.67 ns |
-| hold slack | positive at SS and FF, 10 ps uncertainty | +5.1 ps (FF), +29.2 ps (SS) |
-| skew | 80 ps | **81.7 ps at SS, 46.6 ps at FF (open)**; `signoff`'s own clock skew figure is 59.2 ps |
+| hold slack | positive at SS and FF, 10 ps uncertainty | +5.2 ps (FF), +29.2 ps (SS) |
+| skew | 80 ps | 67.3 ps at SS, 44.1 ps at FF over flip-flops and SRAM clock pins; `signoff`'s clock skew figure is 59.3 ps |
 | modes | functional, scan shift at 100 MHz | both timed at SS and FF by `signoff` |
 | scan | full scan in eight chains, clock gating | eight chains of 871 or 872 flip-flops (shift simulated through all), 15 clock gates |
 | port budgets | ingress input 450 ps, egress output 400 ps | in the SDC from the mean clock arrival, port skew 39.9 ps |
@@ -35,7 +39,7 @@ Figures come from the runs named in [runs/runs.rst](runs/runs.rst) (run R6, a fu
 | 18.6% share | at most 35% of cells | 18.6% |
 | hold buffers | under 8% of cell area | 4.6% (5,098 buffers, 372 um2) |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.22% (8.5 mV), estimate from the SRAM's typical view and 3 mW per SRAM |
-| stall and broadcast group | positive setup and hold at SS and FF, no exception | 838 endpoints, setup +150.8 / +498.8 ps, hold +74.3 / +20.8 ps (SS / FF) |
+| stall and broadcast group | positive setup and hold at SS and FF, no exception | 838 endpoints, setup +150.8 / +498.8 ps, hold +74.3 / +23.5 ps (SS / FF) |
 | throughput | one pixel per cycle | 1,000 pixel beats per 1,000 offered cycles |
 | latency | at most 35 cycles | 31 cycles |
 | backpressure | ready low on at least 30% of cycles, bit-exact | 54% low, bit-exact, no lost or repeated beat |
@@ -49,14 +53,13 @@ a reason from a report, a review finding or a failing test.
 
 ## Open items
 
-
-- Clock skew over flip-flops and SRAM clock pins is 81.7 ps at SS (target 80 ps). Both ends are SRAM clock
-  pins, whose taps are set at the clock tree stage from placement parasitics. The ECO stage that sets them
-  again from the routed arrivals (`make eco`) was stopped in its detailed route (`runs/06_clock_eco.rst`).
+- One `make signoff` from a clean clone, which rebuilds every stage and runs the command and the own checks,
+  has not been run yet. The runs so far went stage by stage in one work tree (`runs/runs.rst`).
 - Timing of paths through the SRAMs rests on the macro's typical-only view with a 10% derate, so those
   slacks and the IR drop are estimates.
-- The flow, `signoff` and the own checks were run stage by stage in one work tree (`runs/runs.rst`), not yet
-  as one `make signoff` from a clean clone.
+- The ECO stage that moves SRAM clock taps along the tree on the routed block (`make eco`,
+  `flow/eco_sram_clock.tcl`) was stopped in its detailed route and is not on the path to the GDS
+  (`runs/06_clock_eco.rst`). The Vt swap of `flow/eco_clock_vt.tcl` closed the skew instead.
 - The design carries four candidate lanes of the planned six: trial synthesis gave about 9,050 cells a lane,
   so four lanes come nearest the 52,000-cell estimate (`runs/01_trial_synthesis.rst`).
 
@@ -73,7 +76,7 @@ a reason from a report, a review finding or a failing test.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, layout picture |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, plan, design review and verification (reStructuredText) |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
