@@ -36,7 +36,7 @@ Figures come from run R8 in [runs/runs.rst](runs/runs.rst): a full `signoff run 
 | starting utilization | 56% | 55.98% at the floorplan |
 | aspect | within 1.3:1 | 1.01 (core 174.96 x 172.80 um, die 179.28 x 177.12 um) |
 | routing layers | signals M1 to M7, M8 and M9 power | signal wire on M2 to M7 only |
-| 18.6% share | at most 35% of cells | 18.6% |
+| SLVT share | at most 35% of cells | 18.6% |
 | hold buffers | under 8% of cell area | 4.6% (5,098 buffers, 372 um2) |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.22% (8.5 mV), estimate from the SRAM's typical view and 3 mW per SRAM |
 | stall and broadcast group | positive setup and hold at SS and FF, no exception | 838 endpoints, setup +150.8 / +498.8 ps, hold +74.3 / +23.5 ps (SS / FF) |
