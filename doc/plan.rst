@@ -89,6 +89,13 @@ uncertainty and the clock skew target is 80 ps. The ingress input delay is 450 p
 beside the block, and the egress output delay is 400 ps. Port budgets count from the mean clock arrival at
 the registers. The stall and broadcast paths carry no timing exception.
 
+Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in the shift mode. The implementation flow
+leaves it free instead, so that hold repair also covers the shift paths, and gives the paths from
+``scan_en`` ten cycles for setup (nine for hold). This is the one multicycle path. It holds because
+``scan_en`` only changes while the clock runs at the 100 MHz shift rate, within its 0.5 ns input delay
+after a rising edge, so the next capturing edge comes 10 ns after the launching one. The scan shift bench
+checks that assumption at each change of ``scan_en``.
+
 Test
 ----
 

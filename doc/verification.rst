@@ -69,7 +69,9 @@ Own checks
        the RTL and on netlists.
    * - ``scripts/scan_shift.py``
      - Icarus, scan shift at 100 MHz through all eight chains of the final netlist, with each chain's
-       length and inversion, and every flip-flop on a chain.
+       length and inversion, and every flip-flop on a chain. The bench then leaves and enters shift
+       once, and fails if ``scan_en`` changes more than 0.5 ns after a rising edge, the assumption under
+       the flow's ten-cycle path from ``scan_en``.
    * - ``scripts/check_floorplan.py``
      - utilisation, aspect, macro edges and orientation, keep-outs, pin sides, routing layers and the scan
        chains, on the placed database.
@@ -78,6 +80,8 @@ Own checks
        the stall and broadcast endpoints as one group with setup and hold slack at SS and FF.
 
 Each of these scripts was seen to fail on a bad input: a reset removed from a valid bit, a broken or
-unstitched chain, a mirrored macro and a moved pin, and a tree with too much skew.
+unstitched chain, a mirrored macro and a moved pin, and a tree with too much skew. The scan bench's
+``scan_en`` check failed with ``+scan_en_change_delay=3`` on the final netlist of run R8 (``SCAN ERROR
+scan_en changed 3.000 ns after the rising edge``) and passed with the default of 0.5 ns.
 
 There is one level, so no flat timing across a hierarchy is needed.
