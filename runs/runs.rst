@@ -99,3 +99,13 @@ an estimate.
      - 0
      - 8,125
      - ``07_clock_vt_eco.rst``
+   * - R9
+     - ``93d9e56``
+     - ``make signoff`` from a clean clone, GDS, ``SIGNOFF PASS``, own checks pass
+     - +56.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,125
+     - ``08_clean_rebuild.rst``

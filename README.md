@@ -13,15 +13,13 @@ Macros (dark) sit on the north and south core edges, the second-pass pairs face 
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops.
 
-**Status: `signoff` passes, own checks pass.** On the routed block with its clock ECO (run R8),
-`signoff run signoff/mfc.toml` gives SIGNOFF PASS and every own check passes. The flow ran stage by stage
-in one work tree; the one-command rebuild from a clean clone (`make signoff`) has not been run yet, so the
-design is not yet declared signed off. The design and flow are those of commit `a1f7ec7` with the clock
-ECO stage of `flow/eco_clock_vt.tcl`, signed off with `signoff/mfc.toml` as committed here.
+**Status: signed off.** One `make signoff` in a fresh clone of commit `93d9e56` (run R9) rebuilt the block
+from RTL to GDS, and `signoff run signoff/mfc.toml` gave SIGNOFF PASS with every own check passing. The
+rebuild repeats run R8, on which the figures were first recorded, exactly ([runs/08_clean_rebuild.rst](runs/08_clean_rebuild.rst)).
 
 ## Targets and results
 
-Figures come from run R8 in [runs/runs.rst](runs/runs.rst): a full `signoff run signoff/mfc.toml` and `make own-checks` on its final database.
+Figures come from run R9 in [runs/runs.rst](runs/runs.rst): `make signoff` from a clean clone of commit `93d9e56`, which runs the flow, the whole `signoff run signoff/mfc.toml` and `make own-checks`.
 
 | target | requirement | measured |
 |---|---|---|
@@ -53,13 +51,15 @@ a reason from a report, a review finding or a failing test.
 
 ## Open items
 
-- One `make signoff` from a clean clone, which rebuilds every stage and runs the command and the own checks,
-  has not been run yet. The runs so far went stage by stage in one work tree (`runs/runs.rst`).
 - Timing of paths through the SRAMs rests on the macro's typical-only view with a 10% derate, so those
   slacks and the IR drop are estimates.
 - The ECO stage that moves SRAM clock taps along the tree on the routed block (`make eco`,
   `flow/eco_sram_clock.tcl`) was stopped in its detailed route and is not on the path to the GDS
   (`runs/06_clock_eco.rst`). The Vt swap of `flow/eco_clock_vt.tcl` closed the skew instead.
+- Hold slack at FF is +5.2 ps inside the block. Flat timing at the top can read a few picoseconds worse, so
+  the top should time the block flat from its netlist and SPEF (`doc/integration.rst`).
+- `signoff`'s DRC deck runs on a sampled fifth of the die's windows in each run, and its `rtl` check rests
+  on random cycles for 154 of 22,633 compare points.
 - The design carries four candidate lanes of the planned six: trial synthesis gave about 9,050 cells a lane,
   so four lanes come nearest the 52,000-cell estimate (`runs/01_trial_synthesis.rst`).
 
@@ -77,7 +77,7 @@ a reason from a report, a review finding or a failing test.
 | `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, plan, design review and verification (reStructuredText) |
+| `doc/` | specification, plan, design review, verification and integration notes (reStructuredText) |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
 ## Building and testing
