@@ -82,5 +82,8 @@ Other figures of the run: clock skew by the command's measure 59.3 ps, port skew
 violations beyond the 30,846 markers of the 19 rules that stock blocks break, LVS pass, router violations
 0, SLVT 18.6% of cells, hold buffers 4.6% of cell area.
 
-The DRC deck runs on a fifth of the die's windows each time. The SRAM timing, power and IR drop rest on
+The DRC deck runs on a fifth of the die's windows each time. Four further draws on R9's GDS,
+``signoff run signoff/mfc.toml --only drc --seed N`` for N from 1 to 4, each on 65 of the 324 windows,
+passed as well (``PASS  drc  3 of 3 items passed`` in each). How far their windows overlap was not
+counted, so part of the die may still be unchecked. The SRAM timing, power and IR drop rest on
 the macro's typical-only view, so those figures are estimates.

@@ -58,8 +58,9 @@ a reason from a report, a review finding or a failing test.
   (`runs/06_clock_eco.rst`). The Vt swap of `flow/eco_clock_vt.tcl` closed the skew instead.
 - Hold slack at FF is +5.2 ps inside the block. Flat timing at the top can read a few picoseconds worse, so
   the top should time the block flat from its netlist and SPEF (`doc/integration.rst`).
-- `signoff`'s DRC deck runs on a sampled fifth of the die's windows in each run, and its `rtl` check rests
-  on random cycles for 154 of 22,633 compare points.
+- `signoff`'s DRC deck runs on a sampled fifth of the die's windows in each run. R9 and four further draws
+  (`--seed 1` to `4`) passed, with their overlap not counted. Its `rtl` check rests on random cycles for
+  154 of 22,633 compare points.
 - The design carries four candidate lanes of the planned six: trial synthesis gave about 9,050 cells a lane,
   so four lanes come nearest the 52,000-cell estimate (`runs/01_trial_synthesis.rst`).
 
