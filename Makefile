@@ -23,6 +23,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff-coverage
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/backend.mk
 include scripts/checks.mk
 
@@ -32,12 +33,15 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff-early
 
-# The hand-off views are written first, from the same final database. The
-# command's verdict and the own checks both decide, so both run.
+# Release 1.0 is signed off on its own database, and release 1.1 from the
+# patched copy on the ECO's database. The hand-off views are release 1.1's,
+# written first. The command's verdicts and the own checks all decide, so
+# all run.
 signoff: views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 ci:

@@ -127,3 +127,94 @@ Second review
      - medium
      - Enable bits are compared before scores, and only index 7 marks an empty mask.
      - ``test_argmin_saturated_lane_with_lower_lanes_masked``, ``test=saturated_lane``
+
+Release 1.1 review
+------------------
+
+The release 1.1 section of the plan, which adds the saturated flag as an ECO, was reviewed on the same
+basis, with the released project as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Routing only the changed nets already failed on this database line: the 1.0 hold ECO stopped twice
+       with ``DRT-1231`` on ``u_control/front_epsilon[0][53]$_DFF_P_/SI``, whose net it had not touched,
+       and only a full reroute finished, at a cost of 5.1 ps of SS setup. The plan had no recovery after
+       such a reroute.
+     - high
+     - The cause was found first: a held wire of the first route ends on the pin's M2 bar in a worker box
+       that holds none of the pin's access points. The ECO holds every other net as fixed special wiring
+       and routes the changed nets only. A cell with M2 pin shapes goes on a site clear of M2 wires.
+     - Run R14 (``runs/14_saturation_eco.rst``): cause with the router's lines, 35 nets routed with 0
+       violations and 0 of 60,463 other nets changed (``scripts/eco_wire_diff.py``), ``frozen`` with
+       ``nets_rerouted`` under its goal in the release 1.1 sign-off.
+   * - E3
+     - Port budgets written as figures cannot be per corner in one SDC per mode. With the SS arrival of
+       310.8 ps, ``out_data`` at FF must leave after 320.8 ps but leaves at 224.5 ps, a false -96 ps hold
+       miss. With the FF figure, SS inputs get 127 ps of budget that the block never had.
+     - medium
+     - The view SDC of each mode gives every budget against a named register clock pin at the mean
+       arrival, written by ``flow/view_sdc.tcl``, and sources nothing.
+     - ``make check-views`` reads the view SDC alone against the routed block, within 1 ps of the
+       constraints at every port, mode and corner, and fails on an SDC that sources a missing file
+       (``runs/13_view_sdc.rst``).
+   * - E2
+     - The four-state reset bench accepts an unknown result on a gate netlist only while bits 31:19 of
+       ``out_data`` are known. Bit 20 is decoded from the score and index, so from an unknown start it is
+       unknown with them. The release 1.0 bench fails on all 16 results of the patched synthesised netlist.
+     - medium
+     - Bit 20 is treated like the score and index bits. It may be unknown only while bits 18:0 are
+       unknown, and bits 31:21 and 19 must stay known.
+     - ``scripts/reset_xcheck.py`` on the patched RTL (16 results, all known) and synthesised netlist (16
+       results, score and flag unknown in 16), both passing. It fails when ``out_data[21]`` is driven from
+       the flag register. On the ECO's final netlist it passes in the release 1.1 own checks (16 results,
+       score and flag unknown in 16).
+   * - E4
+     - No window can reach a score of -32768, so a flag term for it is unreachable and untestable.
+       ``score_s30`` is unsigned, so a compare with -32768 written in decimal is never true.
+     - low
+     - The flag covers 32767 only. The specification gives the bound of -24,783 with its derivation.
+       Compares with the score are written in hexadecimal.
+     - ``test_lowest_score_bound`` (bound, a window within rounding of -15, 3,000 random windows, a
+       directed window at -24,013), ``test_saturated_flag``, ``test=saturation_flag``. The sign-off
+       mutant draw on the patched sources (28 of 30 and 19 of 20 caught) puts no mutant in the flag.
+
+Layout points of the review, each with its run:
+
+- Chains 2, 5 and 7 hold 872 flip-flops, so the flag's register joins chain 6, of 871, and the chains stay
+  within one flip-flop of each other (``scripts/scan_shift.py`` on the ECO's database, R14).
+- The new data and scan connections are held to the 15 ps hold target at FF of the 1.0 hold ECO, on the
+  ECO's extraction (``flow/eco_hold_check.tcl``, R14).
+- ``out_data[20]`` gets a port buffer by its pin, in place of its tie cell, as bits 19:0 have.
+
+The flag's other rules, each with its test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule
+     - covered by
+   * - A winning score of 32767 sets the flag on any candidate, whether it was rounded to 32767 or clipped,
+       and 32766 and -1 do not.
+     - ``test=saturation_flag`` (exactly 32767 and 32766 on candidate 0, -1, clipped on candidate 3),
+       ``test=saturated_lane`` (clipped on candidate 1)
+   * - An empty mask shows index 7 and 32767 and leaves the flag at 0, also over lanes at 32767.
+     - ``test_empty_mask_stream``, ``test=saturation_flag``, ``test=directed``
+   * - A lane at 32767 that does not win leaves the flag at 0.
+     - ``test_saturated_lane_keeps_its_index``, ``test=saturation_flag`` (candidate 3 at 32767 behind
+       candidate 0)
+   * - The flag loads and holds with the other fields of the result word.
+     - ``test=saturation_flag`` (``out_ready`` low on about half the cycles, and the run fails unless a
+       saturated result is held through a stall. 7 flagged results were held through 136 stall cycles.)
+   * - Every bench run checks all 32 bits of each result against the vectors, and bits 31:21 are zero. Of
+       the existing vectors only ``saturated_lane`` changes (4 results), and the backpressure and reset
+       cases stay as they were.
+     - every bench run, ``test_case_files_match_model``

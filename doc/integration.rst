@@ -8,11 +8,11 @@ sizes and budgets are derived in the implementation plan.
 Views
 -----
 
-``make signoff`` builds the block from a clean checkout, writes the hand-off views into ``build/views`` from
-the final database and signs the block off. Each timing view comes from a session with only its own corner
-loaded, so the fast view carries fast clock-to-output delays. The views of release 1.0 come from run R12
-at commit ``404fd5b``, and ``make check-views`` reads them as the top-level flow
-will (``runs/11_view_check.rst``).
+``make signoff`` builds the block from a clean checkout, signs off release 1.0 and the release 1.1 ECO on
+it, and writes the hand-off views into ``build/views`` from the ECO's final database. Each timing view comes
+from a session with only its own corner loaded, so the fast view carries fast clock-to-output delays.
+``make check-views`` reads the views as the top-level flow will (``runs/11_view_check.rst``,
+``runs/13_view_sdc.rst``).
 
 ================================  ==========================================================================
 file                              contents
@@ -20,15 +20,30 @@ file                              contents
 ``mfc.gds``                       routed layout with fill, macros merged
 ``mfc.lef``                       abstract with pins, supply straps, and obstructions over the whole outline
 ``mfc_ss.lib``, ``mfc_ff.lib``    timing models at SS (0.63 V, 100 C) and FF, functional mode
-``mfc_ss.spef``, ``mfc_ff.spef``  extracted parasitics at each corner, for flat timing
+``mfc_ss.spef``, ``mfc_ff.spef``  extracted parasitics for flat timing, one extraction written twice
 ``mfc.v``                         final netlist with the scan chains and the clock tree, without fill,
                                   decap and tap cells
 ``mfc_func.sdc``                  functional mode, 1.0 GHz
 ``mfc_shift.sdc``                 scan shift mode, 100 MHz
 ================================  ==========================================================================
 
-The SDC files source the ``at_mean_arrival`` procedure of the installed ``signoff`` command
-(``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the registers.
+The SDC files are written by ``make views`` from the block's constraints, one file for each mode that
+serves both corners. They source no file and read no environment variable, and they name only objects of
+``mfc.v`` and of the kit's libraries, so a plain OpenSTA session with the views reads them as they are. The
+SDC files delivered with release 1.0 called a procedure file of the sign-off command instead, and should be
+replaced by ones written by ``make views``.
+
+Changes in release 1.1
+----------------------
+
+- ``out_data[20]`` carries the saturation flag of the result word (interface specification, section Result
+  word). It was tied low in release 1.0 and is now driven by a result register through a port buffer by
+  its pin, like bits 19:0, so the timing models gain its clock-to-output arcs.
+- Scan chain 6 holds 872 flip-flops instead of 871. The other chains, the ports and the scan order outside
+  chain 6 are as they were.
+- The outline, the pins, the macros, the supply straps and every cell and wire of release 1.0 are kept. The
+  ECO adds 13 cells on former filler sites, removes the tie cell of ``out_data[20]`` and routes 35 nets.
+- The SDC files stand alone and give every port budget against a named register clock pin (below).
 
 Placement and pins
 ------------------
@@ -90,7 +105,7 @@ Reset and test
 ``rst_n`` is synchronous and active low, and is registered at the port. It may be driven by the top's
 reset synchroniser directly. There is no asynchronous reset inside the block.
 
-The block has eight scan chains of 871 or 872 flip-flops from ``scan_in[i]`` to ``scan_out[i]``. Every
+The block has eight scan chains of 871 or 872 flip-flops (872 in chains 2, 5, 6 and 7) from ``scan_in[i]`` to ``scan_out[i]``. Every
 chain inverts once for each flip-flop (the scan flip-flop has only an inverted output). ``scan_en`` selects
 shift and is also the test enable of every clock gate. It must change only while the clock runs at the
 100 MHz shift rate, within 0.5 ns of a rising edge, since the paths from ``scan_en`` are timed over one
@@ -113,10 +128,32 @@ ports                                           direction    outside
 ``scan_out``                                    output       500 ps
 ==============================================  ===========  =========
 
+In shift mode every port has 4,000 ps of the 10 ns period outside.
+
+The view SDC gives every budget against a named register clock pin
+(``set_input_delay -clock clk -reference_pin``, and likewise for outputs). The pin is the one whose arrival,
+midway between early and late, lies nearest the mean arrival at SS and FF together, and the SDC sets the
+clock propagated. The timer then counts a maximum delay from the pin's late arrival and a minimum delay from
+its early arrival, at whatever corner it times. Sign-off read the same budgets from the block's constraints,
+where the sign-off command names the register nearest the mean at the one corner of each of its sessions.
+The two count from points that lie within a fraction of a picosecond of each other, so the view SDC times
+the ports as sign-off did. On the release 1.0 database every port slack and arrival agrees within 0.32 ps,
+in both modes and at both corners (run record "Hand-off view SDC"). Budgets written as numbers would need a
+file for each mode and corner, since a port delay takes no corner and the mean arrival is 310.8 ps at SS
+against 183.5 ps at FF.
+
+Each mode has its own reference pin. In shift mode the mean arrival is 349.2 ps at SS and 203.7 ps at FF,
+and the pin is chosen against those figures. Because the pin is named rather than computed, the SDC may be
+read before or after the SPEF. The pin exists only in ``mfc.v``. A top that times the block from its
+timing models counts the budgets from the clock edge at ``clk`` and moves that edge by the mean arrival, as
+described under Clock.
+
 Timing at the top
 -----------------
 
-- Time the top flat with ``mfc.v`` and the SPEF of each corner where possible. Hold inside the block is
+- Time the top flat with ``mfc.v`` and ``mfc_ss.spef`` where possible. ``mfc_ss.spef`` and ``mfc_ff.spef``
+  come from the kit's one set of extraction rules and differ only in their header, so they are not a
+  maximum and a minimum RC. The top should read the one file at both corners. Hold inside the block is
   +12.6 ps at FF after the hold ECO (run R12), and flat timing can read a block's hold 4 to 6 ps worse than
   the block alone.
 - The timing models leave out the block's 5% OCV, since ``write_timing_model`` sets the derates aside, and
@@ -128,10 +165,15 @@ Timing at the top
   ports flat, or take 20 ps at SS and 10 ps at FF off the models' clock-to-output.
 - ``out_valid`` leaves the block through a port net of about 135 um and 23 fF, whose slew at the pin is
   about 190 ps at SS. Its model clock-to-output is up to 7 ps early against the routed block.
-- The timing models are written without a driving cell on the ports, so the top's own driver is counted
-  once.
+- The timing models and the view SDC set no driving cell on the ports, so the top's own driver is counted
+  once. The block was signed off with a ``BUFx4_ASAP7_75t_R`` driving every input, ``clk`` included, and
+  a 5 fF load on every output, which the SDC keeps. A top that times the block alone from the views adds
+  ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]`` after the SDC to obtain the sign-off
+  figures. In the chip the top's own drivers and wires take its place.
 - Paths through the SRAM macros rest on the macro's typical-only timing view with a 10% derate at every
   corner, so their slacks are estimates.
 
 ``make check-views`` holds the models to these margins and every other boundary figure to 5 ps of the
-routed block (``runs/11_view_check.rst``).
+routed block (``runs/11_view_check.rst``). It also times each view SDC, read alone, against the block's
+constraints as sign-off reads them, and holds every port slack and arrival, the worst slacks and the
+reference pin's arrival against the mean to 1 ps.

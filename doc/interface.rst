@@ -3,9 +3,9 @@ Palette-MFC interface specification
 
 The motion-field cleanup filter ``mfc`` takes one pixel beat per cycle on an AXI4-Stream port, computes a
 Hamming cost for each candidate vector, smooths each cost plane with a guided filter of two 5x5 passes, and
-sends out the index of the lowest filtered cost with its score. This document states what is seen at the
-ports and registers, completely enough to verify the block from it. The Python model in ``model/`` is the
-executable form of the arithmetic below.
+sends out the index of the lowest filtered cost with its score and a flag for a saturated score. This
+document states what is seen at the ports and registers, completely enough to verify the block from it. The
+Python model in ``model/`` is the executable form of the arithmetic below.
 
 Ports
 -----
@@ -121,14 +121,28 @@ index 7 marks an empty mask. A mask with none of bits 0 to 3 set is empty, whate
 Result word
 -----------
 
-=======  ===================================================
+=======  ==================================================================
 bits     field
-=======  ===================================================
+=======  ==================================================================
 15:0     score, signed
 18:16    winning candidate, 0 to 3, or 7 for an empty mask
 19       end of stripe, 1 on the stripe's last result
-31:20    zero
-=======  ===================================================
+20       saturated, 1 when the score is 32767 and the candidate is not 7
+31:21    zero
+=======  ==================================================================
+
+The saturated flag is 1 when the winning score sits at the upper limit of sat16, whether the rounded value
+was 32767 or above it. An empty mask shows 32767 with index 7 and leaves the flag at 0, and a lane at 32767
+that does not win does not set it. The flag is part of the result word, so it is loaded and held with the
+other fields under the egress rule below, and latency and throughput stay as they are. The flag is new in
+release 1.1. Release 1.0 drives bit 20 as 0.
+
+No window reaches the lower limit -32768, so the flag leaves it out. The score is 64 times the sum of the
+25 first-pass fits around the output pixel, each taken at the output guide, which is one of that window's
+own 25 guides. Before rounding, a least-squares line through costs of 0 to 15 is never below -15 at one of
+its own points, because the negative weights of a row of its hat matrix sum to at least -1 for 25 points,
+and epsilon only shrinks them. Rounding of a, b and the reciprocal lowers a fit by at most 0.49, so no
+score is below -24,783.
 
 Flow control
 ------------

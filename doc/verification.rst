@@ -38,7 +38,7 @@ run                               traffic
                                   the first cycle after each reset
 ================================  =======================================================================
 
-Every case drives references for candidates 4 and 5, and 21 of its 25 configuration beats set mask bit 4
+Every case drives references for candidates 4 and 5, and 25 of its 30 configuration beats set mask bit 4
 or 5, so a block that read either would give results other than the model's. The model test
 ``test_cases_hold_for_every_lane_count`` shows that the directed case changes when six lanes are built. No
 case sends a mask that enables candidates 4 or 5 alone, so the empty result of such a mask is checked in
@@ -92,3 +92,35 @@ unstitched chain, a mirrored macro and a moved pin, and a tree with too much ske
 scan_en changed 3.000 ns after the rising edge``) and passed with the default of 0.5 ns.
 
 There is one level, so no flat timing across a hierarchy is needed.
+
+Release 1.1
+-----------
+
+The saturation flag's changes to the model, the vectors, the bench and the four-state reset bench are the
+patch ``eco/saturation.patch``, which ``make eco-source`` applies to a copy of the project. The release 1.1
+configuration runs the bench, gate simulation, coverage and mutants on that copy, and CI runs its lock,
+design, bench and mutants beside those of release 1.0.
+
+================================  =======================================================================
+bench run                         what it adds
+================================  =======================================================================
+``test=saturation_flag``          winning scores of exactly 32767 and 32766 on candidate 0 and of -1,
+                                  candidate 3 clipped at 32767 (also on a stripe's last result) and
+                                  losing to candidate 0 at 32767, an empty mask over lanes at 32767, with
+                                  ``out_ready`` low on about half the cycles; it fails unless a flagged
+                                  result is held on ``out_data`` through a stall
+================================  =======================================================================
+
+Of the existing vectors only ``saturated_lane`` changes (four results gain the flag). The backpressure and
+reset cases are unchanged, and every run now requires bits 31:21 to be zero. The model tests
+``test_saturated_flag`` and ``test_lowest_score_bound`` check the flag and the lowest reachable score of
+-24,783 that the specification derives. In the copy, 25 of the 33 configuration beats set mask bit 4 or 5.
+
+On a gate netlist the four-state reset bench lets bit 20 be unknown only while bits 18:0 are unknown, since
+the flag is decoded from the score and the index. It passed on the patched RTL and on the synthesised
+patched netlist, and it failed (16 errors) on a copy of that netlist in which ``out_data[21]`` was driven
+from the flag's register.
+
+The mutant draw of the sign-off command on the patched sources put no mutant in the flag's logic. Three
+hand-made faults of ``mfc_egress.sv`` were each caught by ``test=saturation_flag``: the index term left
+out, the flag's register outside the result clock gate, and a compare on bits 14:0 only.

@@ -84,24 +84,32 @@ final: $(FLOW_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty and SPEF at SS and FF, netlist and SDC by mode of
-# the routed block, each timing view from a session with one corner. A view
+# the routed block, each timing view from a session with one corner. The SDC
+# of a mode is written from constraints/ in a session with both corners,
+# since its one reference pin must serve both. The database and the GDS can
+# be given, since the ECO writes its views from its own database. A view
 # that is missing or empty fails the target.
 VIEWS := build/views
+VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEW_FILES := mfc.gds mfc.lef mfc.v mfc_ss.lib mfc_ff.lib mfc_ss.spef mfc_ff.spef \
 	mfc_func.sdc mfc_shift.sdc
 
 .PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds
+views: $(VIEW_DB) $(VIEW_GDS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in ss ff; do \
-	  MFC_VIEW_CORNER=$$corner MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
+	  MFC_VIEW_CORNER=$$corner MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mfc.gds
-	cp constraints/mfc_func.sdc $(VIEWS)/mfc_func.sdc
-	cp constraints/mfc_shift.sdc $(VIEWS)/mfc_shift.sdc
+	for mode in func shift; do \
+	  MFC_VIEW_MODE=$$mode MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_sdc.tcl \
+	    > $(VIEWS)/view_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(VIEW_GDS) $(VIEWS)/mfc.gds
 	missing=0; \
 	for file in $(VIEW_FILES); do \
 	  if [ ! -s $(VIEWS)/$$file ]; then echo "view $$file is missing or empty"; missing=1; fi; \

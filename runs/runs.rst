@@ -141,3 +141,25 @@ an estimate.
      - 0
      - 8,141
      - ``12_release.rst``
+   * - R13
+     - ``c6c22ee`` database, view SDC generator of this revision
+     - view SDC that stand alone, written from the R12-equal database of a clean rebuild, ``make
+       check-views`` PASS
+     - +59.5
+     - 0
+     - +12.6
+     -
+     -
+     -
+     - ``13_view_sdc.rst``
+   * - R14
+     - ``c6c22ee`` database, ECO stages of this revision
+     - saturation flag ECO: 13 cells added, 35 nets routed, 0 other nets changed; release 1.1 sign-off of
+       the patched copy
+     - +59.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,143
+     - ``14_saturation_eco.rst``

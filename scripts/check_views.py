@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -62,6 +63,26 @@ EXPLAINED = {
         (8.0, "a port net of about 135 um and 23 fF inside the block, which the model's load table "
               "approximates"),
 }
+
+# VIEW SDC
+# Each mode's view SDC is timed on the routed block beside the same mode's
+# constraints as sign-off reads them, at both corners. The top adds the
+# driving cell that the integration notes give.
+MODES = ["func", "shift"]
+TOP_DRIVER = "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]"
+SDC_FORBIDDEN = [
+    (r"\bsource\b", "sources a file"),
+    (r"\benv\b|env\(", "reads the environment"),
+    (r"/opt/", "names a path of the build machine"),
+    (r"\b(at_mean_arrival|mean_clock_arrival)\b", "calls the sign-off procedure"),
+    (r"\bset_driving_cell\b", "sets a driving cell"),
+]
+# Sign-off picks the register nearest the mean at each corner in a session
+# of its own, and the view SDC one register for both corners, so the two
+# count the budgets from arrivals that differ by a fraction of a picosecond.
+# A tenth of the hold uncertainty bounds that, and the reference pin's
+# midpoint against the mean.
+SDC_TOLERANCE_PS = 1.0
 
 
 class Report:
@@ -270,23 +291,24 @@ def budget(bit, budgets):
     return None
 
 
-def run_session(views, work, kind, corner, timeout):
-    environment = dict(os.environ, MFC_VIEW_KIND=kind, MFC_VIEW_CORNER=corner,
-                       MFC_VIEW_FOLDER=os.path.abspath(views), MFC_VIEW_WORK=work)
-    log = os.path.join(work, f"{kind}_{corner}.log")
-    command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
-               os.path.join(ROOT, "scripts/check_views.tcl")]
+def run_session(views, work, kind, mode, corner, timeout):
+    environment = dict(os.environ, MFC_VIEW_KIND=kind, MFC_VIEW_MODE=mode or "", MFC_VIEW_CORNER=corner,
+                       MFC_VIEW_FOLDER=os.path.abspath(views), MFC_VIEW_WORK=work, MFC_VIEW_DRIVER=TOP_DRIVER)
+    log = os.path.join(work, f"{kind}_{mode}_{corner}.log" if mode else f"{kind}_{corner}.log")
+    tool = "openroad" if kind == "constraints" else "sta"
+    command = [tool, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(ROOT, "scripts/check_views.tcl")]
     with open(log, "w") as stream:
         try:
             code = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
                                   timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             code = "timeout"
-    return kind, corner, code, log
+    return kind, mode, corner, code, log
 
 
 def read_session(log):
     figures, slacks, lines, physical = {}, {}, [], set()
+    values, references, port_figures = {}, {}, {}
     done = False
     for line in open(log):
         line = line.rstrip("\n")
@@ -294,6 +316,22 @@ def read_session(log):
         try:
             if line.startswith("FIGURE "):
                 figures[words[1]] = int(words[2])
+            elif line.startswith("FIGURE_VALUE "):
+                values[words[1]] = float(words[2])
+            elif line.startswith("REFERENCE "):
+                references[words[1]] = (float(words[2]), float(words[3]))
+            elif line.startswith("PORT "):
+                name, direction, *numbers = words[1:]
+                if len(numbers) != 6:
+                    raise ValueError(line)
+                numbers = [None if value == "none" else float(value) for value in numbers]
+                port_figures[name] = {
+                    "direction": direction,
+                    "setup slack": numbers[0],
+                    "hold slack": numbers[1],
+                    "late arrival": None if None in numbers[2:4] else max(numbers[2:4]),
+                    "early arrival": None if None in numbers[4:6] else min(numbers[4:6]),
+                }
             elif line.startswith("SLACK "):
                 context, delay, bit, value = words[1:]
                 slacks[(context, delay, bit)] = None if value == "none" else float(value)
@@ -305,7 +343,8 @@ def read_session(log):
             lines.append(f"unparsed: {line}")
         if re.search(r"\b(Error|not found|black box)\b", line) or line.startswith(("FAIL", "UNRESOLVED", "UNANNOTATED")):
             lines.append(line)
-    return done, figures, slacks, lines, physical
+    return {"done": done, "figures": figures, "slacks": slacks, "lines": lines, "physical": physical,
+            "values": values, "references": references, "ports": port_figures}
 
 
 def figure(kind, delay, bit, slack):
@@ -371,11 +410,90 @@ def compare(corner, sessions, ports, report):
     return table
 
 
+# VIEW SDC AGAINST THE CONSTRAINTS
+def check_sdc_text(views, mode, report):
+    path = os.path.join(views, f"mfc_{mode}.sdc")
+    if not os.path.isfile(path):
+        return
+    found = []
+    for number, line in enumerate(open(path), 1):
+        command = line.split("#", 1)[0]
+        for pattern, reason in SDC_FORBIDDEN:
+            if re.search(pattern, command):
+                found.append(f"line {number} {reason}: {line.strip()}")
+    report.check(not found, f"{mode} view SDC: {len(found)} lines that need more than the views"
+                 + (f" ({'; '.join(found[:3])})" if found else ""))
+
+
+def difference(view, constraints):
+    if view is None or constraints is None:
+        return None if view is None and constraints is None else math.inf
+    if math.isinf(view) or math.isinf(constraints):
+        return 0.0 if view == constraints else math.inf
+    return view - constraints
+
+
+def compare_sdc(mode, corner, sessions, report):
+    view, constraints = sessions["sdc"], sessions["constraints"]
+    label = f"{mode} {corner}"
+    row = {"mode": mode, "corner": corner}
+
+    # Reference pin
+    unreferenced = view["figures"].get("unreferenced_delays")
+    references = view["references"]
+    report.check(unreferenced == 0 and len(references) == 1,
+                 f"{label} view SDC: {len(references)} reference pins, {unreferenced} port delays without one"
+                 + (f" ({', '.join(references)})" if references else ""))
+    mean = constraints["values"].get("mean_arrival")
+    if len(references) == 1 and mean is not None:
+        pin, (early, late) = next(iter(references.items()))
+        middle = (early + late) / 2
+        row.update(pin=pin, mean=mean, middle=middle)
+        report.check(abs(middle - mean) <= SDC_TOLERANCE_PS,
+                     f"{label}: reference pin midway between early and late arrival at {middle:.2f} ps, "
+                     f"mean arrival at the registers {mean:.2f} ps (bound {SDC_TOLERANCE_PS} ps)")
+    else:
+        report.check(False, f"{label}: reference pin or mean arrival not reported")
+
+    # Block figures
+    for name in ("worst_setup_slack", "worst_hold_slack", "total_setup_slack", "total_hold_slack"):
+        values = [session["values"].get(name) for session in (view, constraints)]
+        offset = difference(*values)
+        row[name] = (values[0], offset)
+        shown = ["not reported" if value is None else f"{value:.2f} ps" for value in values]
+        report.check(offset is not None and abs(offset) <= SDC_TOLERANCE_PS,
+                     f"{label} {name.replace('_', ' ')}: view SDC {shown[0]}, constraints {shown[1]}")
+
+    # Port figures
+    names = sorted(set(view["ports"]) | set(constraints["ports"]))
+    unmatched = [name for name in names if name not in view["ports"] or name not in constraints["ports"]]
+    report.check(names and not unmatched, f"{label}: {len(names)} ports reported, {len(unmatched)} in one session only"
+                 + (f" ({', '.join(unmatched[:6])})" if unmatched else ""))
+    for quantity in ("setup slack", "hold slack", "late arrival", "early arrival"):
+        largest, at, over = 0.0, None, []
+        for name in names:
+            if name in unmatched:
+                continue
+            offset = difference(view["ports"][name][quantity], constraints["ports"][name][quantity])
+            if offset is None:
+                continue
+            if abs(offset) > abs(largest) or at is None:
+                largest, at = offset, name
+            if abs(offset) > SDC_TOLERANCE_PS:
+                over.append(name)
+        row[quantity] = (largest, at)
+        report.check(at is not None and not over,
+                     f"{label} port {quantity}: view SDC less constraints largest {largest:+.2f} ps at {at}, "
+                     f"{len(over)} ports over {SDC_TOLERANCE_PS} ps" + (f" ({', '.join(over[:6])})" if over else ""))
+    return row
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--work", default=None)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     report = Report()
     views = arguments.views
@@ -405,15 +523,26 @@ def main():
     work = os.path.abspath(work)
     write_top(work, ports)
     report.note(f"top netlist, constraints and logs in {work}")
+    for mode in MODES:
+        check_sdc_text(views, mode, report)
     needs = {"model": "mfc_{}.lib", "routed": "mfc_{}.spef"}
-    jobs = [(kind, corner) for corner in CORNERS for kind in needs if needs[kind].format(corner) not in missing]
-    with ThreadPoolExecutor(max_workers=4) as pool:
-        results = list(pool.map(lambda job: run_session(views, work, job[0], job[1], arguments.timeout), jobs))
+    jobs = [("constraints", mode, corner) for mode in MODES for corner in CORNERS
+            if f"mfc_{corner}.spef" not in missing and f"mfc_{mode}.sdc" not in missing]
+    jobs += [("sdc", mode, corner) for _, mode, corner in jobs]
+    jobs += [(kind, None, corner) for corner in CORNERS for kind in needs if needs[kind].format(corner) not in missing]
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda job: run_session(views, work, *job, arguments.timeout), jobs))
 
-    sessions = {}
-    for kind, corner, code, log in results:
-        done, figures, slacks, lines, physical = read_session(log)
-        sessions.setdefault(corner, {})[kind] = (done, figures, slacks)
+    sessions, mode_sessions = {}, {}
+    for kind, mode, corner, code, log in results:
+        session = read_session(log)
+        done, figures, slacks, lines, physical = (session[key] for key in
+                                                  ("done", "figures", "slacks", "lines", "physical"))
+        if mode:
+            mode_sessions.setdefault((mode, corner), {})[kind] = session
+            kind = f"{mode} {kind}"
+        else:
+            sessions.setdefault(corner, {})[kind] = (done, figures, slacks)
         report.check(code == 0 and done, f"{corner} {kind} session: exit {code}, "
                      f"{'complete' if done else 'ended early'} ({log})")
         messages = [line for line in lines
@@ -436,6 +565,32 @@ def main():
             report.check(parsed and unannotated == 0 and partial == 0,
                          f"{corner} parasitics: {unannotated} unannotated drivers with loads, {partial} partially "
                          f"unannotated, {loadless} drivers without any load and so without a wire")
+
+    # View SDC table
+    sdc_rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            pair = mode_sessions.get((mode, corner), {})
+            if set(pair) != {"constraints", "sdc"} or not all(session["done"] for session in pair.values()):
+                report.check(False, f"{mode} {corner}: complete sessions of the constraints and the view SDC both "
+                             f"needed to compare them")
+                continue
+            sdc_rows.append(compare_sdc(mode, corner, pair, report))
+    if sdc_rows:
+        print()
+        print(f"{'mode':6} {'corner':6} {'mean':>7} {'pin':>7} {'setup WNS':>10} {'hold WNS':>9} "
+              f"{'setup':>6} {'hold':>6} {'late':>6} {'early':>6}")
+        for row in sdc_rows:
+            worst = [math.nan if row[name][0] is None else row[name][0]
+                     for name in ("worst_setup_slack", "worst_hold_slack")]
+            print(f"{row['mode']:6} {row['corner']:6} {row.get('mean', math.nan):7.1f} {row.get('middle', math.nan):7.1f} "
+                  f"{worst[0]:10.1f} {worst[1]:9.1f} "
+                  + " ".join(f"{row[quantity][0]:+6.2f}" for quantity in
+                             ("setup slack", "hold slack", "late arrival", "early arrival")))
+        print("(ps; mean arrival from the constraints, reference pin midway between its early and late arrival, "
+              "worst slacks of the view SDC, then the largest port difference, view SDC less constraints, of "
+              "each slack and arrival)")
+        print()
 
     tables = []
     for corner in CORNERS:

@@ -10,6 +10,20 @@ proc fail {text} {
 }
 
 # LIBRARIES
+# The constraints are timed in OpenROAD, as sign-off times them, because
+# at_mean_arrival leaves the SRAM macros out of the mean only where it finds
+# them in the OpenROAD database. In shift mode, where the rising clock edge
+# reaches only nine flip-flops and the six SRAMs, this moves the mean by 10 ps.
+# The netlist is linked there through the kit's LEF.
+if {$kind eq "constraints"} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x256.lef
+}
+
 # The routed block is read with the same cell views as the session that wrote
 # its timing model.
 if {$kind eq "model"} {
@@ -108,6 +122,87 @@ if {$kind eq "routed"} {
   dict for {key value} $counts {
     puts "FIGURE $key $value"
   }
+}
+
+# MODE CONSTRAINTS
+# The view SDC of a mode is read as the top reads it, in a session that has
+# nothing but the views: sourcing a file stops the session, no variable of the
+# environment is left, and the top adds the driving cell that the integration
+# notes give. The same mode's constraints are read as sign-off reads them,
+# with the parasitics first, so that at_mean_arrival picks its pin on the
+# routed clock tree. Both read the SPEF after the SDC, since a load set after
+# the SPEF is timed wrongly until the SPEF is read again.
+if {$kind in {constraints sdc}} {
+  set mode $::env(MFC_VIEW_MODE)
+  set root [file dirname [file dirname [file normalize [info script]]]]
+
+  # Reference pins of the port budgets
+  set references {}
+  set unreferenced 0
+  proc record_reference {words} {
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+      incr ::unreferenced
+      return
+    }
+    set pin [lindex $words [expr {$index + 1}]]
+    if {[catch {get_full_name $pin} name]} {
+      set name [get_full_name [get_pins $pin]]
+    }
+    dict set ::references $name 1
+  }
+  foreach command {set_input_delay set_output_delay} {
+    rename $command check_$command
+    proc $command {args} "record_reference \$args\nuplevel 1 \[list check_$command {*}\$args\]"
+  }
+
+  if {$kind eq "constraints"} {
+    read_spef $views/mfc_$corner.spef
+    set ::clock_tree_built 1
+    if {[catch {read_sdc $root/constraints/mfc_$mode.sdc} message]} {
+      fail "read_sdc constraints/mfc_$mode.sdc: $message"
+    }
+    set_propagated_clock [all_clocks]
+    puts "FIGURE_VALUE mean_arrival [mean_clock_arrival clk]"
+  } else {
+    set driver $::env(MFC_VIEW_DRIVER)
+    rename source check_source
+    proc source {args} {
+      fail "the view SDC sources $args"
+    }
+    array unset ::env
+    cd $views
+    if {[catch {read_sdc $views/mfc_$mode.sdc} message]} {
+      fail "read_sdc mfc_$mode.sdc: $message"
+    }
+    eval $driver
+  }
+  read_spef $views/mfc_$corner.spef
+
+  # Block and boundary figures
+  # Arrival properties read before the first timing update crash OpenSTA, so
+  # the slacks come first.
+  puts "FIGURE_VALUE worst_setup_slack [worst_slack -max]"
+  puts "FIGURE_VALUE worst_hold_slack [worst_slack -min]"
+  puts "FIGURE_VALUE total_setup_slack [total_negative_slack -max]"
+  puts "FIGURE_VALUE total_hold_slack [total_negative_slack -min]"
+  puts "FIGURE unreferenced_delays $unreferenced"
+  puts "FIGURE reference_pins [dict size $references]"
+  foreach name [dict keys $references] {
+    set pin [get_pins $name]
+    puts "REFERENCE $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set figures {}
+    foreach property {slack_max slack_min arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      set value [get_property [sta::find_pin $name] $property]
+      lappend figures [expr {$value eq "" ? "none" : $value}]
+    }
+    puts "PORT $name [get_property $port direction] $figures"
+  }
+  puts DONE
+  exit
 }
 
 # CONSTRAINTS

@@ -48,10 +48,12 @@ own-checks:
 
 # HAND-OFF VIEWS
 # The views as the top level reads them: abstract in a top die, timing models
-# against the routed netlist with its SPEF, at SS and FF.
+# against the routed netlist with its SPEF, and each mode's view SDC against
+# the constraints, at SS and FF. Each timing session runs on one thread.
 VIEWS ?= build/views
+VIEW_CHECK_JOBS ?= 4
 
 .PHONY: check-views
 
 check-views:
-	openroad -python -no_init -no_splash -exit scripts/check_views.py --views $(VIEWS)
+	openroad -python -no_init -no_splash -exit scripts/check_views.py --views $(VIEWS) --jobs $(VIEW_CHECK_JOBS)
