@@ -170,3 +170,26 @@ RTL freeze
 
 The RTL is frozen at ``LANES`` = 4 with the outline above. After the freeze an RTL change needs a reason
 from a report, a review finding or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation flag of the result word as an ECO on the routed release 1.0 database. The
+1.0 RTL and scripts stay as they are, so that make still rebuilds and signs off release 1.0, and the RTL
+change with its model, vector and test changes is a patch that make applies to a copy of the project.
+
+- One register, ``result_saturated`` in ``mfc_egress``, under the existing result clock gate and without
+  reset, loads (score is 32767) and (index is not 7). Latency, throughput and backpressure behaviour do
+  not change.
+- The register and its compare cone come from a synthesis of the patched RTL. The cone reads the stage-30
+  score and index registers, so it is copied into the database by register name, and its own cells and
+  nets get new names.
+- The register is a scan flip-flop on the leaf net of the result clock gate, placed among the result
+  registers on a free site whose M2 pin bars stay clear of the wires of the first route. It joins chain 6,
+  of 871 flip-flops, so that the chains stay within one of each other. ``out_data[20]`` loses its tie cell
+  and gets a port buffer by its pin.
+- Only the nets whose pins change are routed. Every other net is held as fixed wiring during the detailed
+  route, since a wire of the first route can end on a pin whose access points lie in another worker box
+  of the router, which then stops with ``DRT-1231``.
+- The new data and scan connections keep the hold target of the 1.0 hold ECO, 15 ps at FF on the
+  extraction.

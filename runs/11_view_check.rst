@@ -22,7 +22,8 @@ SS and FF). On these views it ran for 82 s and exited with status 1, with 84 ite
 What is checked
 ---------------
 
-- All nine views are present and not empty. The GDS and the two SDC files are checked for nothing else.
+- All nine views are present and not empty. The GDS is checked for nothing else. The two SDC files were
+  checked for nothing else in this run, and are timed alone since run R13 (``runs/13_view_sdc.rst``).
 - Abstract. The macro is a BLOCK of exactly 179.28 x 177.12 um. Every port bit of the netlist is a pin
   and every signal pin is a port. ``VDD`` and ``VSS`` have shapes on M9 only. The obstructions of each of
   M1 to M9 cover the whole outline.
@@ -294,7 +295,7 @@ Weak points
   such as in the extraction, is not seen.
 - The scan ports, ``rst_n`` and the shift mode are not compared. ``scan_en`` is held low, so the models
   have no arcs on the scan inputs to compare.
-- The GDS and the SDC files are only checked for presence. Pin positions along an edge, pin widths and
+- The GDS is only checked for presence, and so were the SDC files in this run (timed since R13). Pin positions along an edge, pin widths and
   the obstructions of cut layers are not checked.
 - The expected outline, sides and layers are written into the script from the integration notes and must
   be kept in step with them by hand.

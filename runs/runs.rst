@@ -142,7 +142,7 @@ an estimate.
      - 8,141
      - ``12_release.rst``
    * - R13
-     - ``c6c22ee`` database, view SDC generator of this revision
+     - ``c6c22ee`` database, view SDC generator as in ``10b2b71``
      - view SDC that stand alone, written from the R12-equal database of a clean rebuild, ``make
        check-views`` PASS
      - +59.5
@@ -153,7 +153,7 @@ an estimate.
      -
      - ``13_view_sdc.rst``
    * - R14
-     - ``c6c22ee`` database, ECO stages of this revision
+     - ``c6c22ee`` database, ECO stages that became ``10b2b71``
      - saturation flag ECO: 13 cells added, 35 nets routed, 0 other nets changed; release 1.1 sign-off of
        the patched copy
      - +59.5
@@ -163,3 +163,15 @@ an estimate.
      - 0
      - 8,143
      - ``14_saturation_eco.rst``
+   * - R15
+     - ``10b2b71``
+     - release 1.1: one ``make signoff`` from a clean clone beside the locked limits, ``SIGNOFF PASS`` on
+       release 1.0 and on the ECO, own checks of both pass, views, ``signoff run --release`` on both,
+       ``make check-views`` PASS; CI of the same commit passed on four cores in 584 s
+     - +59.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,143
+     - ``15_release_1_1.rst``

@@ -11,7 +11,44 @@ SS/FF Liberty, netlist, SPEF and SDC.
 
 Macros (dark) sit on the north and south core edges, the second-pass pairs face a shared channel (yellow),
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
-Blue cells are logic, green cells are scan flip-flops.
+Blue cells are logic, green cells are scan flip-flops. The picture is of the release 1.1 database of run R15.
+
+## Release 1.1
+
+Release 1.1 adds bit 20 of the result word, `saturated`: 1 when the winning score sits at the upper limit
+32767 and the index is not 7 (interface specification, section Result word). It was made the way a
+released block takes a late change. The 1.0 RTL and scripts stay as they are, the RTL, model, vector and
+test changes are the patch `eco/saturation.patch`, and `make eco` builds the change as an ECO on the routed
+1.0 database, routing only the nets whose pins changed ([runs/14_saturation_eco.rst](runs/14_saturation_eco.rst)).
+`signoff/mfc_eco.toml` signs it off from the patched copy, with a `[frozen]` table that keeps placement,
+clock tree, pins, pin order and outline of 1.0. The view SDC files now stand alone
+([runs/13_view_sdc.rst](runs/13_view_sdc.rst)).
+
+Release 1.1 is commit `10b2b71`, run R15 ([runs/15_release_1_1.rst](runs/15_release_1_1.rst)). In a clean
+clone beside the locked limits, one uninterrupted `make signoff FLOW_THREADS=11 JOBS=11` rebuilt and signed
+off release 1.0, built and signed off the ECO, and wrote the 1.1 views: SIGNOFF PASS on both configurations
+with every own check passing, 98 minutes. `signoff run --release` then passed on both, and
+`make check-views` passed on the 1.1 views.
+
+| ECO figure | release 1.0 (R12) | release 1.1 (R15) |
+|---|---|---|
+| cells added, removed, moved | | 13, 1 (the tie cell of `out_data[20]`), 0 |
+| nets routed again | | 35 listed, 34 counted by `signoff`; 0 other nets changed |
+| setup at SS / FF (func) | +59.5 / +350.1 ps | +59.5 / +349.7 ps |
+| hold at FF / SS | +12.6 / +30.6 ps | +12.6 / +30.6 ps |
+| new connections' hold at FF (target 15 ps) | | D +23.9 ps, scan input +42.2 ps, next scan input +25.7 ps |
+| skew at SS / FF (own check), `signoff`'s clock skew | 67.3 / 44.2 ps, 59.2 ps | 67.3 / 44.2 ps, 59.2 ps |
+| scan chain lengths | 871, 871, 872, 871, 871, 872, 871, 872 | 871, 871, 872, 871, 871, 872, 872, 872 |
+| ECO route time | | 28 s of detailed route on 11 threads, 2.5 minutes for the ECO stage |
+
+| view | file in `build/views` |
+|---|---|
+| routed layout | `mfc.gds` |
+| abstract | `mfc.lef` |
+| timing models at SS and FF | `mfc_ss.lib`, `mfc_ff.lib` |
+| netlist | `mfc.v` |
+| parasitics, one extraction written under each corner's name | `mfc_ss.spef`, `mfc_ff.spef` |
+| constraints by mode, standing alone | `mfc_func.sdc`, `mfc_shift.sdc` |
 
 ## Release 1.0
 
@@ -20,15 +57,6 @@ clean clone beside the locked limits, `make signoff FLOW_THREADS=8 JOBS=8` rebui
 GDS, wrote the hand-off views and gave SIGNOFF PASS (29 checks, `lock` among them) with every own check
 passing, and `signoff run signoff/mfc.toml --release` then passed as well. `make check-views` read the
 views as the top level will and passed ([runs/11_view_check.rst](runs/11_view_check.rst)).
-
-| view | file in `build/views` |
-|---|---|
-| routed layout | `mfc.gds` |
-| abstract | `mfc.lef` |
-| timing models at SS and FF | `mfc_ss.lib`, `mfc_ff.lib` |
-| netlist | `mfc.v` |
-| parasitics at SS and FF | `mfc_ss.spef`, `mfc_ff.spef` |
-| constraints by mode | `mfc_func.sdc`, `mfc_shift.sdc` |
 
 Closed in this release:
 
@@ -42,38 +70,39 @@ Closed in this release:
 Open items are listed below, and `doc/integration.rst` gives the top level what it needs to place, clock
 and time the block.
 
-**Status: signed off.** Figures come from run R12 in [runs/runs.rst](runs/runs.rst), made from commit
-`404fd5b`.
+**Status: release 1.1 signed off.** The figures below come from run R15 in [runs/runs.rst](runs/runs.rst),
+made from commit `10b2b71`: release 1.1 on its ECO database unless a row says otherwise.
 
 ## Targets and results
 
 | target | requirement | measured |
 |---|---|---|
 | clock | 1.0 GHz, one clock | 1.0 GHz |
-| setup slack | positive at SS, 5% OCV, 30 ps uncertainty | +59.5 ps (func, SS), +350.1 ps (func, FF), shift +5.67 ns |
+| setup slack | positive at SS, 5% OCV, 30 ps uncertainty | +59.5 ps (func, SS), +349.7 ps (func, FF), shift +5.67 ns |
 | hold slack | positive at SS and FF, 10 ps uncertainty | +12.6 ps (FF), +30.6 ps (SS), the same in both modes |
 | skew | 80 ps | 67.3 ps at SS, 44.2 ps at FF over flip-flops and SRAM clock pins; `signoff`'s clock skew figure is 59.2 ps |
 | modes | functional, scan shift at 100 MHz | both timed at SS, TT and FF by `signoff` |
-| scan | full scan in eight chains, clock gating | eight chains of 871 or 872 flip-flops (shift simulated through all), 15 clock gates |
+| scan | full scan in eight chains, clock gating | eight chains of 871 or 872 flip-flops, 872 in chains 2, 5, 6 and 7 (shift simulated through all), 15 clock gates |
 | port budgets | ingress input 450 ps, egress output 400 ps | in the SDC from the mean clock arrival, port skew 39.9 ps |
 | pin sides | ingress west, egress and scan east | as required (`scripts/check_floorplan.py`, `make check-views`) |
 | starting utilization | 56% | 55.98% at the floorplan |
 | aspect | within 1.3:1 | 1.01 (core 174.96 x 172.80 um, die 179.28 x 177.12 um, 31,754 um2) |
 | routing layers | signals M1 to M7, M8 and M9 power | signal wire on M2 to M7 only |
 | SLVT share | at most 35% of cells | 18.5% |
-| hold buffers | under 8% of cell area | 4.8% (5,319 buffers, 388 um2) |
+| hold buffers | under 8% of cell area | 4.8% (5,321 buffers, 388 um2) |
 | static IR drop | 3% per rail, 3 mW per SRAM | 1.22% (8.5 mV), estimate from the SRAM's typical view and 3 mW per SRAM |
-| stall and broadcast group | positive setup and hold at SS and FF, no exception | 838 endpoints, setup +152.7 / +502.4 ps, hold +74.1 / +23.3 ps (SS / FF) |
+| stall and broadcast group | positive setup and hold at SS and FF, no exception | 838 endpoints, setup +152.6 / +502.4 ps, hold +74.1 / +23.3 ps (SS / FF) |
 | throughput | one pixel per cycle | 1,000 pixel beats per 1,000 offered cycles |
 | latency | at most 35 cycles | 31 cycles |
 | backpressure | ready low on at least 30% of cycles, bit-exact | 54% low, bit-exact, no lost or repeated beat |
-| cells | about 52,000 (estimate) | 53,405 after synthesis with scan, 59,228 placed |
+| cells | about 52,000 (estimate) | 53,516 after synthesis (53,405 in release 1.0), 59,240 after routing |
 
 ## RTL freeze
 
 The RTL is frozen at commit `358c872` (`LANES` = 4), with the outline that 56% utilisation gives: core
 174.96 x 172.80 um (30,233 um2), die 179.28 x 177.12 um (31,754 um2). After the freeze an RTL change needs
-a reason from a report, a review finding or a failing test.
+a reason from a report, a review finding or a failing test. Release 1.1's change to the RTL is in
+`eco/saturation.patch`, and `rtl/` stays at the frozen sources of release 1.0.
 
 ## Open items
 
@@ -87,8 +116,18 @@ a reason from a report, a review finding or a failing test.
   Its `rtl` check rests on random cycles for 151 of 22,633 compare points.
 - The design carries four candidate lanes of the planned six: trial synthesis gave about 9,050 cells a lane,
   so four lanes come nearest the 52,000-cell estimate (`runs/01_trial_synthesis.rst`).
-- The hold ECO routes every signal wire again from the guides, since a detailed route of the changed nets
-  alone stopped with `DRT-1231` on a pin that the ECO had not touched (`runs/09_hold_eco.rst`).
+- The 1.0 hold ECO stage still routes every signal wire again from the guides. Its scripts stay as they are,
+  since release 1.0 is rebuilt from them. The cause of its `DRT-1231` stop is now known (a held wire of the
+  first route ends on a pin whose access points lie in the next worker box), and the release 1.1 ECO routes
+  only its changed nets with every other net held as fixed wiring (`runs/14_saturation_eco.rst`).
+- `signoff`'s `lock` check can't compare the patched copy, which has no locked folder beside it. The locked
+  files are the same in the copy, since the patch touches none of them, and `lock` is judged on release
+  1.0's run from the checkout.
+- The sign-off command's mutant draw on the patched sources puts no mutant in the flag's logic. Three
+  hand-made faults of the flag were each caught by `test=saturation_flag` (`doc/verification.rst`).
+- The own scripts read shift mode without the registers behind the clock gates, since OpenSTA passes no
+  edge through a gate whose test enable is held high; `signoff` times them. The shift-mode reference pin of
+  the view SDC is therefore chosen among the nine ungated flip-flops and the SRAMs.
 
 ## Layout of the repository
 
@@ -100,10 +139,11 @@ a reason from a report, a review finding or a failing test.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/xcheck/`, `tests/scan/` | benches of the four-state reset check and the scan shift check |
 | `tb/` | self-checking top-level testbench |
+| `eco/` | release 1.1 patch of the RTL, model, vectors and tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, view check; hold report by stage, layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and the ECO, their shared part, and the locked limits |
 | `doc/` | specification, plan, design review, verification and integration notes (reStructuredText) |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
@@ -113,16 +153,19 @@ Required tools: OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), Ve
 KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 
 The test command is `make ci` (it runs `.ci/run`): model tests, the bench, mutants and coverage through
-`signoff`, the four-state reset check, the flow through global placement with its checks, and the early
+`signoff` for release 1.0 and model tests, bench and mutants for the patched copy of release 1.1, the
+four-state reset check, the flow through global placement with its checks, and the early
 sign-off run on the placed database. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
 | `make function`, `make coverage` | `signoff` lock, design, bench and mutants, and coverage |
+| `make eco-source`, `make eco-function` | release 1.1: the patched copy in `build/eco/src`, and its lock, design, bench and mutants |
+| `make eco` | release 1.1 ECO on the 1.0 final database, with its hold check, wire check and GDS |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `hold`, `setup`, `final` | flow stages, each saved as a database; `hold` and `setup` are the ECOs on the routed block |
 | `make place-check` | constraints in each mode, macros, supply and the floorplan and scan targets |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC; fails on a missing or empty view |
-| `make signoff` | the flow to GDS, the hand-off views, the whole `signoff` run and the own checks |
+| `make signoff` | the flow to GDS, the ECO, the hand-off views of release 1.1, the whole `signoff` run and the own checks of both releases |
 | `make check-views` | reads the views as the top level will: abstract placed at R0 and MX, models against the routed block, SPEF annotation |
 | `make own-checks` | four-state reset, scan shift and timing-target scripts on the final database |
 
