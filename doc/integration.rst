@@ -73,7 +73,7 @@ Power
 -----
 
 The block's static drop is measured with its M9 straps as ideal sources, at the workload activity and
-3 mW for each SRAM macro. It is 1.22% (8.5 mV) at 70.3 mW in run R12, so the top-level grid up to those
+3 mW for each SRAM macro. It is 1.22% (8.5 mV) at 70.3 mW in runs R12 and R15, so the top-level grid up to those
 straps may drop at most 1.78% more, since the sum must stay within the 3% limit of each rail. The top should strap M9 along the block's straps, or land
 bumps on them, rather than feed the block from its edges.
 
@@ -86,13 +86,16 @@ at its registers as insertion delay, so that the block's registers are clocked w
 budgets count from that arrival.
 
 ==============================================  ==========  ==========  ==========
-figure (run R12)                                SS          TT          FF
+figure (run R15, release 1.1)                   SS          TT          FF
 ==============================================  ==========  ==========  ==========
 mean clock arrival at the registers             310.8 ps    228.8 ps    183.5 ps
 skew over flip-flops and SRAM clock pins        67.3 ps                 44.2 ps
-worst setup slack, functional mode              +59.5 ps    +302.2 ps   +350.1 ps
+worst setup slack, functional mode              +59.5 ps    +302.5 ps   +349.7 ps
 worst hold slack, functional and shift mode     +30.6 ps    +19.8 ps    +12.6 ps
 ==============================================  ==========  ==========  ==========
+
+The mean arrival at TT was read in run R12. The ECO of release 1.1 added one sink to a leaf of the tree and
+no clock cell, and the SS and FF means read on its views are 310.8 and 183.5 ps.
 
 The top's tree should deliver the edge to the block's ``clk`` pin earlier than to its own registers by the
 block's mean arrival at each corner, so that both sets of registers are clocked together. The port budgets
@@ -154,7 +157,7 @@ Timing at the top
 - Time the top flat with ``mfc.v`` and ``mfc_ss.spef`` where possible. ``mfc_ss.spef`` and ``mfc_ff.spef``
   come from the kit's one set of extraction rules and differ only in their header, so they are not a
   maximum and a minimum RC. The top should read the one file at both corners. Hold inside the block is
-  +12.6 ps at FF after the hold ECO (run R12), and flat timing can read a block's hold 4 to 6 ps worse than
+  +12.6 ps at FF after the hold ECO (runs R12 and R15), and flat timing can read a block's hold 4 to 6 ps worse than
   the block alone.
 - The timing models leave out the block's 5% OCV, since ``write_timing_model`` sets the derates aside, and
   a derate at the top does not scale a model's setup and hold arcs. At the block's inputs the routed block
