@@ -1,10 +1,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+TOP := mfc
 CONFIG := signoff/mfc.toml
 JOBS ?= 8
 
-.PHONY: all model-test cases function coverage early signoff ci clean-signoff
+.PHONY: all model-test cases function coverage early design-signoff signoff ci clean-signoff
 
 all: place
 
@@ -24,6 +25,7 @@ coverage:
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/mfc6.mk
 include flow/backend.mk
 include scripts/checks.mk
 
@@ -33,15 +35,28 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff-early
 
-# Release 1.0 is signed off on its own database, and release 1.1 from the
-# patched copy on the ECO's database. The hand-off views are release 1.1's,
-# written first. The command's verdicts and the own checks all decide, so
-# all run.
-signoff: views
+# ONE DESIGN
+# Its views, the command's verdict and every own check. All run, and any
+# failure fails the target.
+DESIGN_CHECKS := own-checks place-check check-views
+
+design-signoff: views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	for check in $(DESIGN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# EVERY DESIGN
+# Release 1.0 on its own database, release 1.1 from the patched copy on the
+# ECO's database, then mfc6 from its copy, one after another so that no two
+# detailed routes run at once. The hand-off views of mfc are release 1.1's.
+signoff:
+	status=0; \
+	$(MAKE) design-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) mfc6-design-signoff || status=1; \
 	exit $$status
 
 ci:

@@ -218,3 +218,78 @@ The flag's other rules, each with its test:
        the existing vectors only ``saturated_lane`` changes (4 results), and the backpressure and reset
        cases stay as they were.
      - every bench run, ``test_case_files_match_model``
+
+Release 2.0 review
+------------------
+
+The release 2.0 section of the plan, which adds the six-lane derivative ``mfc6``, was reviewed on the same
+basis, with the released project as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The setup estimate for six lanes set a placement report of four lanes (+111.2 ps, R3) against the
+       routed sign-off figure (+59.5 ps, R12). With the sign-off constraints four lanes read +34.4 ps at
+       global placement (R10) and -14.6 ps at global route before repair (R5), and six lanes cost 68 ps at
+       placement (R2 against R3), so ``mfc6`` would read about -34 ps placed and -83 ps at global route.
+       The worst path starts at the stage-24 bank select ``u_control/pass2_bank_s24``, whose fanout grows
+       from 320 to 480 multiplexer bits.
+     - medium
+     - From the start, each second-pass pair has its own copy of the bank select and of the other control
+       registers that reach both pairs, kept apart in synthesis and placed beside the pair. The RTL of
+       ``mfc6`` freezes only after a placed and globally routed run of its sources has been read.
+     - Run R17: placement and global route of ``mfc6`` at SS with the sign-off constraints, worst paths
+       before and after the cuts that it calls for
+   * - D2
+     - The flow sizes the core from the synthesised cell area on every build. Near 10,650 um\ :sup:`2` of
+       cells, 30 um\ :sup:`2` more turns the core from 190.08 x 187.92 um to 187.92 x 190.08 um, and
+       45 um\ :sup:`2` moves the die area by 84 um\ :sup:`2`. A die-area goal as narrow as that of release
+       1.0 fails after any later change of the netlist.
+     - medium
+     - The outline is derived at the RTL freeze of ``mfc6`` and written into its flow settings as a fixed
+       core and die. Only then does its die area join the locked limits as a goal.
+     - ``scripts/check_floorplan.py`` on ``mfc6`` (utilisation within one point of 56% at the fixed
+       outline), then the die-area goal in the sign-off of ``mfc6``
+   * - D3
+     - The integration notes of ``mfc`` leave the top 1.78% of the 3% drop of each rail. With the logic's
+       power per unit area up by 7 to 25%, ``mfc6`` would drop 1.3 to 1.5%, and the rail 3.1 to 3.3% in a
+       top built for ``mfc``.
+     - medium
+     - The grid of ``mfc6`` is drawn to keep its own drop at or below 1.22%, with closer straps where
+       needed. If it cannot, the integration notes of ``mfc6`` give the smaller share left to the top.
+     - Static IR drop in the sign-off of ``mfc6`` (run R18), and the top's share in the integration notes
+   * - D4
+     - With ``mfc6`` signed off only by its own make target, a change to a shared script (flow settings,
+       grid, macro placement, hold ECO) can pass ``make signoff`` while it breaks ``mfc6``, and no single
+       run signs off release 2.0.
+     - low
+     - ``make signoff`` rebuilds and signs off release 1.0, the release 1.1 ECO and ``mfc6`` one after
+       another, and never runs two detailed routes at once.
+     - One ``make signoff`` from a clean clone for release 2.0
+
+Lesser observations of the release 2.0 review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - observation and fix
+     - covered by
+   * - The cell limit of 104,000 lets synthesis give up to 156,000 cells by the sign-off command's size
+       ratio. The plan gives about 71,000 cells as the planned size of ``mfc6``.
+     - Run R16, the synthesis count of the current sources at six lanes
+   * - The RTL of ``mfc6`` is the frozen release 1.1 RTL at six lanes from its start, so coverage joins CI
+       at the RTL freeze of ``mfc6``, not at its first routed run.
+     - CI steps of ``mfc6``, timed in run R19
+   * - ``in_tdata[175:128]`` is never read by ``mfc`` and is read by ``mfc6`` against the 450 ps input
+       budget. The integration notes of ``mfc6`` say so, and its allowance of unread inputs covers bits
+       255:176 only.
+     - Port timing in the sign-off of ``mfc6``, sign-off ``structure`` with the ``[[allow]]`` entry of
+       ``signoff/mfc6.toml``

@@ -180,3 +180,30 @@ Timing at the top
 routed block (``runs/11_view_check.rst``). It also times each view SDC, read alone, against the block's
 constraints as sign-off reads them, and holds every port slack and arrival, the worst slacks and the
 reference pin's arrival against the mean to 1 ps.
+
+Six-lane derivative mfc6
+------------------------
+
+``mfc6`` is a second hard block with the function of release 1.1 at six lanes (interface specification,
+section Six-lane derivative mfc6). Its ports, pin edges and layers, clock, reset, modes, scan ports and port
+budgets are those of ``mfc``. The rules under Timing at the top apply to it as well, and ``make signoff``
+holds its views to the same margins with the view check. What differs for the top is listed below.
+
+- Every view carries the cell name ``mfc6``, so that both blocks can sit in one library. ``make signoff``
+  writes them into ``build/mfc6/work/views`` as ``mfc6.gds``, ``mfc6.lef``, ``mfc6_ss.lib``,
+  ``mfc6_ff.lib``, ``mfc6_ss.spef``, ``mfc6_ff.spef``, ``mfc6.v``, ``mfc6_func.sdc`` and
+  ``mfc6_shift.sdc``. The SDC files stand alone like those of ``mfc`` and name a reference pin of
+  ``mfc6.v``.
+- The outline is larger than that of ``mfc``, and the pin positions follow it. The orientation rule (R0
+  or MX only) still holds.
+- ``in_tdata[175:128]``, the references of candidates 4 and 5, is read. ``mfc`` never reads these bits,
+  and a top built for it may drive them with anything and leave them untimed. ``mfc6`` registers them at
+  the port like bits 127:0, against the same 450 ps input budget. The census unit must deliver them with
+  the rest of the beat, and the top must time them. Bits 255:176 stay reserved and may carry any value.
+- The grid of ``mfc6`` is drawn to keep the block's own static drop at or below the 1.22% of ``mfc``, so
+  that the top keeps its share of 1.78% of the 3% limit on each rail.
+- The clock figures and the port skew of ``mfc`` do not carry over. The top's tree should deliver the edge
+  to the ``clk`` pin of ``mfc6`` earlier than to its own registers by the mean arrival of ``mfc6`` itself,
+  at each corner, and the port budgets count from that arrival.
+- The scan chains are longer. There are still eight, each from ``scan_in[i]`` to ``scan_out[i]``, within
+  one flip-flop of each other and inverting once for each flip-flop.

@@ -32,7 +32,8 @@ port              dir  width  meaning
 The parameter ``LANES`` sets the number of candidate lanes and may be 4 to 6. The block is built with
 ``LANES`` = 4, so lanes 0 to 3 exist. The beats keep their fields for six candidates. The references of
 candidates 4 and 5 are accepted with each pixel beat and never read, and their mask bits are cleared, so
-they never change a result. The line buffers are the same six macros for every value.
+they never change a result. The line buffers are the same six macros for every value. The derivative
+``mfc6`` is built with ``LANES`` = 6, and the last section gives where it differs.
 
 Cycle numbering
 ---------------
@@ -200,3 +201,35 @@ reset while ``out_ready`` is low                  the reset reaches every stage.
 pixel beat in the first cycle after reset         accepted, and dropped unless a configuration beat has
                                                   arrived since the reset
 ================================================  ===========================================================
+
+Six-lane derivative mfc6
+------------------------
+
+``mfc6`` is the same filter built with ``LANES`` = 6, and it scores all six candidates that a pixel beat
+carries. It has the function of release 1.1, the saturated flag included, and the ports, clock, reset,
+flow control, configuration rules and arithmetic given above. The cell name of the block and of every view
+is ``mfc6``, and the instance names inside are those of ``mfc``. Everything in this document holds for
+``mfc6`` except the items below, and wherever it says candidate k, k runs from 0 to 5.
+
+=======================================  ==============================  ==================================
+item                                     ``mfc`` (releases 1.0, 1.1)     ``mfc6``
+=======================================  ==============================  ==================================
+candidates scored                        0 to 3                          0 to 5
+pixel beat bits 151:128 and 175:152      not read                        reference census of candidates 4
+                                                                         and 5
+pixel beat bits not read                 255:128                         255:176 (reserved)
+``in_tdata`` bits in the port register   127:0                           175:0
+mask bits 4 and 5 (beat bits 45:44)      cleared as the beat is          enable candidates 4 and 5
+                                         accepted
+empty mask                               mask bits 0 to 3 all clear      mask bits 0 to 5 all clear
+result bits 18:16                        0 to 3, or 7 for an empty mask  0 to 5, or 7 for an empty mask
+=======================================  ==============================  ==================================
+
+The argmin takes the lowest score among the enabled candidates of all six, with ties to the lower index.
+A tie between candidates 1 and 4 therefore gives 1, and a mask that enables candidate 5 alone gives
+candidate 5 with its own score, whatever that score is. The saturated flag in bit 20 follows the rule of
+release 1.1, and a winning candidate 4 or 5 at 32767 sets it. Bits 31:21 stay zero. The lower bound of
+-24,783 on the score holds for every candidate, since it rests on one window of one cost plane.
+
+Latency (31 cycles) and throughput (one beat in every cycle while ``out_ready`` is high) are those of
+``mfc``, since the argmin covers six candidates in the same two cycles.

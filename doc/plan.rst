@@ -193,3 +193,156 @@ change with its model, vector and test changes is a patch that make applies to a
   of the router, which then stops with ``DRT-1231``.
 - The new data and scan connections keep the hold target of the 1.0 hold ECO, 15 ps at FF on the
   extraction.
+
+Release 2.0: six-lane derivative mfc6
+-------------------------------------
+
+``mfc6`` is the function of release 1.1 at ``LANES`` = 6 and scores all six candidates that a pixel beat
+carries. It keeps the six macros, the ports, the clock, the modes, the targets and the instance names of
+``mfc``, and takes a larger outline. Releases 1.0 and 1.1 stay as they are and keep rebuilding and signing
+off.
+
+=====================================  ====================================================================
+item                                   name
+=====================================  ====================================================================
+top module, cell name of every view    ``mfc6``
+sources                                ``build/mfc6/src``, made by ``make mfc6-source``
+RTL and bench changes                  ``mfc6/rtl.patch``, ``mfc6/bench.patch``
+flow settings                          ``mfc6/config.mk``
+sign-off configuration                 ``signoff/mfc6.toml``, with the locked ``signoff/mfc6.limits.toml``
+                                       and the shared ``signoff/mfc_common.toml``
+make targets                           ``mfc6-TARGET`` runs any target of the project in the copy (for
+                                       example ``mfc6-place``), ``mfc6-lock`` judges the lock from the
+                                       project's root
+=====================================  ====================================================================
+
+The views carry the name ``mfc6``, so that both blocks can sit in one library.
+
+Sources
+~~~~~~~
+
+``make mfc6-source`` copies the project without its build folder, applies ``eco/*.patch`` and then
+``mfc6/*.patch``, and generates the vectors at six lanes with ``model/gen_cases.py``. Only files whose
+content differs are replaced in the copy, so that a flow step running there keeps its inputs.
+``mfc6/rtl.patch`` renames the top to ``mfc6``, sets ``LANES`` to 6 and adds the bank-select copies below.
+``mfc6/bench.patch`` holds the bench, the vector generator and the model tests at six lanes. ``rtl/`` and
+``eco/saturation.patch`` do not change. A further RTL change for ``mfc6`` needs a reason from one of its
+reports and goes into ``mfc6/rtl.patch``.
+
+At six lanes every field of the line-buffer words listed above is written with data. A first-pass row holds
+the guide and six costs (128 bits over four rows), and each second-pass pair holds a and b of three lanes
+(240 bits).
+
+Bank-select copies
+~~~~~~~~~~~~~~~~~~
+
+The worst setup path of both placed runs R2 and R3 starts at the second-pass bank select
+``u_control/pass2_bank_s24``. It picks the even or odd read word of each second-pass pair and reaches the
+multiplexers through a buffer tree of about 280 ps. At four lanes it drives 320 multiplexer bits (240 of
+``u_sp_lo_*`` and the 80 bits of lane 3 in ``u_sp_hi_*``), and at six lanes 480.
+
+Each second-pass pair therefore gets its own copy of ``pass2_bank_s24``, and of the other control registers
+that reach both pairs (the bank select, access and address of stages 23 and 24). The copies are kept apart
+in synthesis like the quadrant copies of the registered ready, and each is placed beside its pair. A copy
+then drives 240 multiplexer bits, fewer than the 320 that met timing at four lanes. The copies load in the
+same stages as the registers they replace, and the latency stays 31 cycles.
+
+The RTL of ``mfc6`` is frozen once its first placed and globally routed run (run R17) has been read and
+the cuts that it calls for are in.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Trial synthesis at six lanes (R1, on older RTL) gave 71,204 cells, 9,422 flip-flops and 17 clock gates,
+and the floorplan of R2 counted 10,288 um\ :sup:`2` of cells after the scan swap. A lane takes about 9,050
+cells against the 7,000 estimated, so ``mfc6`` is near 71,000 cells rather than the 52,000 of the
+requirements' estimates. Run R16 repeats the count on the current sources. The locked cell limit stays
+104,000, twice the estimate, which lets synthesis give up to 156,000 cells by the sign-off command's size
+ratio. The planned size of ``mfc6`` is about 71,000 cells.
+
+The outline follows the rule of release 1.0: the cells after the scan swap and the macros at 56%
+utilisation, near square, with the height a multiple of 2.16 um and the width a multiple of 0.432 um.
+Between R3 and the 1.0 freeze the four-lane cells grew by 3.8% (7,324 to about 7,600 um\ :sup:`2`). R2's
+figure grown alike gives about 10,650 um\ :sup:`2` of cells. These are estimates until the RTL freeze.
+
+=====================  ========================================  ========================================
+figure                 ``mfc6`` (estimate)                       ``mfc`` (release 1.0)
+=====================  ========================================  ========================================
+cells after scan swap  about 10,650 um\ :sup:`2`                 about 7,600 um\ :sup:`2`
+macros                 9,337 um\ :sup:`2`                        9,337 um\ :sup:`2`
+core                   190.08 x 187.92 um (35,720 um\ :sup:`2`)  174.96 x 172.80 um (30,233 um\ :sup:`2`)
+die                    194.40 x 192.24 um (37,371 um\ :sup:`2`)  179.28 x 177.12 um (31,754 um\ :sup:`2`)
+aspect                 1.01                                      1.01
+=====================  ========================================  ========================================
+
+The 1.0 flow derives the core from the synthesised cell area on every build. Near 10,650 um\ :sup:`2`,
+another 30 um\ :sup:`2` of cells swaps the width and height of the core, and 45 um\ :sup:`2` moves the die
+by 84 um\ :sup:`2`, so a die-area goal would fail after any change of the netlist. The outline of ``mfc6``
+is therefore derived once, from its frozen netlist, and written into ``mfc6/config.mk`` as a fixed core and
+die. Later netlist changes move the utilisation and never the outline. The floorplan check holds the
+utilisation within one point of 56%, so that on a core of about 35,720 um\ :sup:`2` the cells may lie
+between about 10,310 and 11,020 um\ :sup:`2`. The die area then joins the locked limits as a goal.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The 1.0 floorplan was drawn for six lanes, and ``mfc6`` fills it with the same scripts. They take every
+position from the outline and from objects found by query, and reuse no coordinate of the 1.0 outline.
+
+- The first-pass macros sit at the west end of the north and south edges, facing east. The second-pass
+  pairs face the shared channel, ``u_sp_lo_*`` on the north edge and ``u_sp_hi_*`` on the south edge. Every
+  macro lies flush with its core edge.
+- Lanes 0 to 2 lie in the north half and lanes 3 to 5 in the south half, each beside its second-pass
+  macros. At four lanes the south half held lane 3 alone. The guide statistics and the reciprocal sit at
+  the centre, and each quadrant has its copy of the registered ready.
+- Pin sides and layers are those of 1.0. The power grid is that of 1.0, with its straps spaced from the
+  new outline.
+- One clock tree, rooted on the south edge between ``u_fp_odd`` and ``u_sp_hi_even``, serves about 9,500
+  flip-flops, 17 clock gates and six macro clock pins, with skew within 80 ps over the flip-flops and the
+  macro clock pins together.
+
+Budgets
+~~~~~~~
+
+Setup. The same placement report read +111.2 ps at four lanes (R3) and +42.8 ps at six (R2), a cost of
+about 68 ps for six lanes at placement. With the sign-off constraints the four-lane sources read +34.4 ps
+at global placement (R10) and -14.6 ps at global route before the Vt repair (R5), and ended at +59.5 ps
+routed (R12). Without relief ``mfc6`` would read about -34 ps placed and -83 ps at global route before
+repair. The relief is the bank-select copies from the start, an SLVT share that may rise from the 18.5% of
+release 1.1 toward the limit of 35%, and, for a path that no placement fixes, a cut in the RTL of ``mfc6``
+before its freeze, with the report that calls for it.
+
+Stall and broadcast group. At four lanes the group had +152.6 ps of setup at SS and +23.3 ps of hold at FF
+(R15). At six lanes the broadcast and the stall reach 1.5 times the loads across a die 8.4% wider, and
+the group must stay positive at SS and FF with no timing exception.
+
+Hold. The macro inputs driven from flip-flops (address, enables and new-row bits) grow from 256 to 352,
+since the new rows of the south pair carry three lanes (120 bits against 40) and those of the first pass
+six costs (64 bits against 48). Each needs delay cells for the macros' 50 ps of hold. Hold buffers were
+4.8% of cell area in R15, against the limit of 8%.
+
+IR drop. At four lanes the block drew about 70 mW on the workload, 36.6 mW of it in the macros (R6), and
+dropped 1.22% per rail. The logic's power scales with its cells, about 1.4 times, which gives about 84 mW
+and raises the logic's power per unit of core area by about 19%. On the 1.0 grid a drop in proportion would
+be about 1.45%. The grid of ``mfc6`` keeps its own drop at or below 1.22%, with closer straps where needed,
+so that the top keeps its share of 1.78% of the 3% per rail. If it cannot, the integration notes of
+``mfc6`` state the smaller share that the top then has.
+
+Scan. Eight chains of about 1,180 flip-flops (the 9,422 of R1 over eight), within one flip-flop of each
+other.
+
+Sign-off and build
+~~~~~~~~~~~~~~~~~~
+
+``signoff/mfc6.toml`` signs ``mfc6`` off against the targets of ``mfc``, with the same own checks.
+``make signoff`` rebuilds and signs off release 1.0, the release 1.1 ECO and then ``mfc6``, from a clean
+checkout to GDS, and writes the views of both blocks. The three run in sequence, never two detailed routes
+at once. ``mfc6`` is estimated at about 79,000 placed cells (R1's count grown by the 1.11 ratio of routed
+to synthesised cells of release 1.1), near two hours to GDS on 11 threads and about 26 GB in detailed
+routing, so two routes side by side could exceed the 48 GB of the build machine. The whole run is estimated
+at about four hours. Because every design is rebuilt in one run, a change to a shared script cannot break
+one of them unseen.
+
+CI runs the lock, model tests, bench with mutants, coverage and four-state reset check of ``mfc6`` beside
+those of ``mfc``, and its flow through global placement with the placement checks and
+``signoff run --early`` on its placed database, within about 20 minutes in all (run R19).

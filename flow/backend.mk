@@ -79,6 +79,8 @@ setup: $(FLOW_RESULTS)/6_3_setup.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_3_setup.odb
 	$(ORFS) do-gds
 
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_3_setup.odb ;
+
 .PHONY: final
 final: $(FLOW_RESULTS)/6_final.gds
 
@@ -92,8 +94,8 @@ final: $(FLOW_RESULTS)/6_final.gds
 VIEWS := build/views
 VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
-VIEW_FILES := mfc.gds mfc.lef mfc.v mfc_ss.lib mfc_ff.lib mfc_ss.spef mfc_ff.spef \
-	mfc_func.sdc mfc_shift.sdc
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_ss.spef $(TOP)_ff.spef \
+	$(TOP)_func.sdc $(TOP)_shift.sdc
 
 .PHONY: views
 views: $(VIEW_DB) $(VIEW_GDS)
@@ -109,7 +111,7 @@ views: $(VIEW_DB) $(VIEW_GDS)
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_sdc.tcl \
 	    > $(VIEWS)/view_sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	cp $(VIEW_GDS) $(VIEWS)/mfc.gds
+	cp $(VIEW_GDS) $(VIEWS)/$(TOP).gds
 	missing=0; \
 	for file in $(VIEW_FILES); do \
 	  if [ ! -s $(VIEWS)/$$file ]; then echo "view $$file is missing or empty"; missing=1; fi; \

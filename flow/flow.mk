@@ -1,7 +1,7 @@
 FLOW_CONFIG := flow/config.mk
 FLOW_WORK := build/orfs
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mfc/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/mfc/base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_THREADS ?= 8
 
@@ -22,7 +22,7 @@ ORFS := flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 # A stage runs again only when the content of its inputs changes. Each stamp
 # holds a hash of the inputs, the cell list above and the stamp of the stage
 # before, and is rewritten only when that hash differs.
-FLOW_COMMON := $(FLOW_CONFIG) flow/parasitics.tcl
+FLOW_COMMON := $(sort $(FLOW_CONFIG) flow/config.mk) flow/parasitics.tcl
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/mfc_func.sdc flow/scan_swap.tcl
 FLOORPLAN_INPUTS := flow/util.tcl flow/floorplan_size.tcl flow/floorplan_macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/global_place_post.tcl

@@ -5,7 +5,7 @@ proc unit_of {pin_name} {
   if {[regexp {^([^/.]+)[/.]} $pin_name -> unit]} {
     return $unit
   }
-  return mfc
+  return $::env(DESIGN_NAME)
 }
 
 proc report_stage {title} {

@@ -21,8 +21,9 @@ mfc_read_libraries FF ff
 
 # DESIGN AND PARASITICS
 read_db $::env(MFC_VIEW_DB)
-read_spef -corner ss $out/mfc_ss.spef
-read_spef -corner ff $out/mfc_ff.spef
+set top [[ord::get_db_block] getName]
+read_spef -corner ss $out/${top}_ss.spef
+read_spef -corner ff $out/${top}_ff.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -175,8 +176,8 @@ foreach pattern {{\msource\M} {::env} {/opt/} {at_mean_arrival} {mean_clock_arri
   }
 }
 
-set handle [open $out/mfc_$mode.sdc w]
+set handle [open $out/${top}_$mode.sdc w]
 puts $handle $view_text
 close $handle
-puts "wrote $out/mfc_$mode.sdc"
+puts "wrote $out/${top}_$mode.sdc"
 exit

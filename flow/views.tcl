@@ -13,6 +13,7 @@ mfc_read_libraries $library_corner
 # The timing model is written without the port driving cell, whose delay
 # write_timing_model would otherwise add to every arc.
 read_db $::env(MFC_VIEW_DB)
+set top [[ord::get_db_block] getName]
 set ::env(MFC_VIEW) 1
 set ::clock_tree_built 1
 read_sdc constraints/mfc_func.sdc
@@ -22,13 +23,13 @@ set_propagated_clock [all_clocks]
 source flow/final_report_pre.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/mfc_$corner.spef
-read_spef $out/mfc_$corner.spef
+write_spef $out/${top}_$corner.spef
+read_spef $out/${top}_$corner.spef
 
 # VIEWS
-write_timing_model $out/mfc_$corner.lib
+write_timing_model $out/${top}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/mfc.lef
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
 
   # The obstructions reach only as far as the block's own shapes, which stop
   # 2.1 um short of the north edge, so each is widened to the whole outline.
@@ -36,7 +37,7 @@ if {$corner eq "ss"} {
   set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] \
     [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
-  set handle [open $out/mfc.lef]
+  set handle [open $out/$top.lef]
   set lines [split [read $handle] "\n"]
   close $handle
   set obstruction 0
@@ -51,7 +52,7 @@ if {$corner eq "ss"} {
     }
     lappend widened $line
   }
-  set handle [open $out/mfc.lef w]
+  set handle [open $out/$top.lef w]
   puts -nonewline $handle [join $widened "\n"]
   close $handle
 
@@ -71,7 +72,7 @@ if {$corner eq "ss"} {
       }
     }
   }
-  write_verilog -remove_cells $physical_only $out/mfc.v
+  write_verilog -remove_cells $physical_only $out/$top.v
 }
 report_checks -path_delay min_max -format end -group_path_count 1
 exit

@@ -44,11 +44,18 @@ class Report:
 
 
 def read_settings(path):
+    # An included file is read where it is included, so that later lines win as in make
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$")
+    include = re.compile(r"^\s*include\s+(\S+)\s*$")
     with open(path) as stream:
         for line in stream:
-            match = pattern.match(line.split("#", 1)[0])
+            line = line.split("#", 1)[0]
+            included = include.match(line)
+            if included:
+                settings.update(read_settings(included.group(1)))
+                continue
+            match = pattern.match(line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings

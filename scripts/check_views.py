@@ -11,8 +11,9 @@ from concurrent.futures import ThreadPoolExecutor
 import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-VIEW_FILES = ["mfc.gds", "mfc.lef", "mfc.v", "mfc_ss.lib", "mfc_ff.lib", "mfc_ss.spef", "mfc_ff.spef",
-              "mfc_func.sdc", "mfc_shift.sdc"]
+VIEW_NAMES = ["{}.gds", "{}.lef", "{}.v", "{}_ss.lib", "{}_ff.lib", "{}_ss.spef", "{}_ff.spef",
+              "{}_func.sdc", "{}_shift.sdc"]
+TOP = "mfc"
 CORNERS = ["ss", "ff"]
 
 # ABSTRACT
@@ -101,7 +102,7 @@ class Report:
 # NETLIST PORTS
 def read_ports(path):
     text = open(path).read()
-    match = re.search(r"\bmodule\s+mfc\s*\(([^;]*)\)\s*;(.*?)\bendmodule\b", text, re.S)
+    match = re.search(rf"\bmodule\s+{TOP}\s*\(([^;]*)\)\s*;(.*?)\bendmodule\b", text, re.S)
     if not match:
         return None
     header = [name.strip() for name in match.group(1).split(",") if name.strip()]
@@ -155,9 +156,9 @@ def check_abstract(views, ports, report):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
     db = odb.dbDatabase.create()
     odb.read_lef(db, os.path.join(platform, "lef/asap7_tech_1x_201209.lef"))
-    library = odb.read_lef(db, os.path.join(views, "mfc.lef"))
-    master = library.findMaster("mfc") if library else None
-    report.check(master is not None, "abstract: macro mfc read from mfc.lef")
+    library = odb.read_lef(db, os.path.join(views, f"{TOP}.lef"))
+    master = library.findMaster(TOP) if library else None
+    report.check(master is not None, f"abstract: macro {TOP} read from {TOP}.lef")
     if master is None:
         return
 
@@ -212,7 +213,7 @@ def check_abstract(views, ports, report):
     die = round(TOP_DIE_UM * dbu)
     block.setDieArea(odb.Rect(0, 0, die, die))
     for orientation, moves in ORIENTATIONS.items():
-        instance = odb.dbInst.create(block, master, f"u_mfc_{orientation}")
+        instance = odb.dbInst.create(block, master, f"u_{TOP}_{orientation}")
         instance.setOrient(orientation)
         instance.setLocation(round(BLOCK_ORIGIN_UM * dbu), round(BLOCK_ORIGIN_UM * dbu))
         instance.setPlacementStatus("PLACED")
@@ -254,7 +255,7 @@ def write_top(work, ports):
             width = f" [{left}:{right}]" if left else ""
             stream.write(f"  {direction}{width} {name};\n")
         connections = ",\n    ".join(f".{name}({name})" for name in names)
-        stream.write(f"  mfc u_mfc (\n    {connections});\nendmodule\n")
+        stream.write(f"  {TOP} u_{TOP} (\n    {connections});\nendmodule\n")
 
     lines = [
         f"create_clock -name clk -period {PERIOD_PS} [get_ports clk]",
@@ -292,7 +293,7 @@ def budget(bit, budgets):
 
 
 def run_session(views, work, kind, mode, corner, timeout):
-    environment = dict(os.environ, MFC_VIEW_KIND=kind, MFC_VIEW_MODE=mode or "", MFC_VIEW_CORNER=corner,
+    environment = dict(os.environ, MFC_VIEW_TOP=TOP, MFC_VIEW_KIND=kind, MFC_VIEW_MODE=mode or "", MFC_VIEW_CORNER=corner,
                        MFC_VIEW_FOLDER=os.path.abspath(views), MFC_VIEW_WORK=work, MFC_VIEW_DRIVER=TOP_DRIVER)
     log = os.path.join(work, f"{kind}_{mode}_{corner}.log" if mode else f"{kind}_{corner}.log")
     tool = "openroad" if kind == "constraints" else "sta"
@@ -412,7 +413,7 @@ def compare(corner, sessions, ports, report):
 
 # VIEW SDC AGAINST THE CONSTRAINTS
 def check_sdc_text(views, mode, report):
-    path = os.path.join(views, f"mfc_{mode}.sdc")
+    path = os.path.join(views, f"{TOP}_{mode}.sdc")
     if not os.path.isfile(path):
         return
     found = []
@@ -489,32 +490,36 @@ def compare_sdc(mode, corner, sessions, report):
 
 
 def main():
+    global TOP
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
+    parser.add_argument("--top", default="mfc", help="cell name of the block")
     parser.add_argument("--work", default=None)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    TOP = arguments.top
+    view_files = [name.format(TOP) for name in VIEW_NAMES]
     report = Report()
     views = arguments.views
     print(f"views: {os.path.abspath(views)}")
 
     # Files
-    missing = [name for name in VIEW_FILES if not os.path.isfile(os.path.join(views, name))
+    missing = [name for name in view_files if not os.path.isfile(os.path.join(views, name))
                or os.path.getsize(os.path.join(views, name)) == 0]
-    report.check(not missing, f"views present: {len(VIEW_FILES) - len(missing)} of {len(VIEW_FILES)}"
+    report.check(not missing, f"views present: {len(view_files) - len(missing)} of {len(view_files)}"
                  + (f", missing or empty: {', '.join(missing)}" if missing else ""))
-    if "mfc.v" in missing:
+    if f"{TOP}.v" in missing:
         sys.exit(f"check_views: FAIL, no netlist in {views}")
-    ports = read_ports(os.path.join(views, "mfc.v"))
-    report.check(ports is not None, "netlist: module mfc and its port declarations parsed")
+    ports = read_ports(os.path.join(views, f"{TOP}.v"))
+    report.check(ports is not None, f"netlist: module {TOP} and its port declarations parsed")
     if ports is None:
         sys.exit("check_views: FAIL, netlist ports not parsed")
     bits = port_bits(ports)
     report.note(f"netlist: {len(ports)} ports, {len(bits)} bits")
 
     # Abstract
-    if "mfc.lef" not in missing:
+    if f"{TOP}.lef" not in missing:
         check_abstract(views, ports, report)
 
     # Timing and parasitics
@@ -525,9 +530,9 @@ def main():
     report.note(f"top netlist, constraints and logs in {work}")
     for mode in MODES:
         check_sdc_text(views, mode, report)
-    needs = {"model": "mfc_{}.lib", "routed": "mfc_{}.spef"}
+    needs = {"model": TOP + "_{}.lib", "routed": TOP + "_{}.spef"}
     jobs = [("constraints", mode, corner) for mode in MODES for corner in CORNERS
-            if f"mfc_{corner}.spef" not in missing and f"mfc_{mode}.sdc" not in missing]
+            if f"{TOP}_{corner}.spef" not in missing and f"{TOP}_{mode}.sdc" not in missing]
     jobs += [("sdc", mode, corner) for _, mode, corner in jobs]
     jobs += [(kind, None, corner) for corner in CORNERS for kind in needs if needs[kind].format(corner) not in missing]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:

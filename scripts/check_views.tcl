@@ -1,4 +1,5 @@
 set kind $::env(MFC_VIEW_KIND)
+set block_name $::env(MFC_VIEW_TOP)
 set corner $::env(MFC_VIEW_CORNER)
 set views $::env(MFC_VIEW_FOLDER)
 set work $::env(MFC_VIEW_WORK)
@@ -27,11 +28,11 @@ if {$kind eq "constraints"} {
 # The routed block is read with the same cell views as the session that wrote
 # its timing model.
 if {$kind eq "model"} {
-  read_liberty $views/mfc_$corner.lib
+  read_liberty $views/${block_name}_$corner.lib
 } else {
   source [file join [file dirname [file dirname [file normalize [info script]]]] flow/libraries.tcl]
   mfc_read_libraries $library_corner
-  read_verilog $views/mfc.v
+  read_verilog $views/$block_name.v
 }
 set_cmd_units -time ps -capacitance fF
 
@@ -44,7 +45,7 @@ if {$kind eq "model"} {
   read_verilog $work/top.v
   set top top
 } else {
-  set top mfc
+  set top $block_name
 }
 if {[catch {link_design $top} message]} {
   fail "link: $message"
@@ -78,7 +79,7 @@ puts "PHYSICAL [lsort [dict keys $physical_cells]]"
 # An unread input bit or an unused SRAM output drives no load and has no wire
 # to extract, so such drivers are counted apart from the unannotated ones.
 if {$kind eq "routed"} {
-  read_spef $views/mfc_$corner.spef
+  read_spef $views/${block_name}_$corner.spef
   with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
   }
@@ -157,7 +158,7 @@ if {$kind in {constraints sdc}} {
   }
 
   if {$kind eq "constraints"} {
-    read_spef $views/mfc_$corner.spef
+    read_spef $views/${block_name}_$corner.spef
     set ::clock_tree_built 1
     if {[catch {read_sdc $root/constraints/mfc_$mode.sdc} message]} {
       fail "read_sdc constraints/mfc_$mode.sdc: $message"
@@ -172,12 +173,12 @@ if {$kind in {constraints sdc}} {
     }
     array unset ::env
     cd $views
-    if {[catch {read_sdc $views/mfc_$mode.sdc} message]} {
-      fail "read_sdc mfc_$mode.sdc: $message"
+    if {[catch {read_sdc $views/${block_name}_$mode.sdc} message]} {
+      fail "read_sdc ${block_name}_$mode.sdc: $message"
     }
     eval $driver
   }
-  read_spef $views/mfc_$corner.spef
+  read_spef $views/${block_name}_$corner.spef
 
   # Block and boundary figures
   # Arrival properties read before the first timing update crash OpenSTA, so

@@ -1,5 +1,5 @@
 PYTHON ?= python3
-CHECKS_RESULTS ?= build/orfs/results/asap7/mfc/base
+CHECKS_RESULTS ?= build/orfs/results/asap7/$(TOP)/base
 
 # FOUR-STATE RESET
 XCHECK_NETLIST ?= $(CHECKS_RESULTS)/1_synth.v
@@ -22,7 +22,7 @@ SCAN_DATABASE ?= $(CHECKS_RESULTS)/6_final.odb
 .PHONY: scan-shift
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --database $(SCAN_DATABASE)
+	$(PYTHON) scripts/scan_shift.py --top $(TOP) --database $(SCAN_DATABASE)
 
 # TIMING TARGETS
 TIMING_DATABASE ?= $(CHECKS_RESULTS)/6_final.odb
@@ -56,4 +56,4 @@ VIEW_CHECK_JOBS ?= 4
 .PHONY: check-views
 
 check-views:
-	openroad -python -no_init -no_splash -exit scripts/check_views.py --views $(VIEWS) --jobs $(VIEW_CHECK_JOBS)
+	openroad -python -no_init -no_splash -exit scripts/check_views.py --top $(TOP) --views $(VIEWS) --jobs $(VIEW_CHECK_JOBS)

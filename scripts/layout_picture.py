@@ -70,7 +70,7 @@ def dump_boxes(database, boxes):
 def draw(boxes, picture):
     layout = kdb.Layout()
     layout.dbu = 0.001
-    top = layout.create_cell("mfc")
+    top = layout.create_cell("picture")
     layers = {kind: layout.layer(index, 0) for index, kind in enumerate(KINDS)}
     with open(boxes) as stream:
         for line in stream:

@@ -27,7 +27,7 @@ def netlist_from_database(database, work):
     return netlist
 
 
-def count_flops(netlist):
+def count_flops(netlist, top):
     # Each instance of a submodule counts
     modules = parse_modules(netlist)
     counts = {}
@@ -40,15 +40,16 @@ def count_flops(netlist):
                 cell = master[:-len("_delayed")]
                 counts[cell] = counts.get(cell, 0) + copies
 
-    walk("mfc", 1)
+    walk(top, 1)
     return counts
 
 
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--netlist", help="netlist of mfc with its scan chains stitched")
-    source.add_argument("--database", help="OpenROAD database of mfc with its scan chains stitched")
+    source.add_argument("--netlist", help="netlist of the block with its scan chains stitched")
+    source.add_argument("--database", help="OpenROAD database of the block with its scan chains stitched")
+    parser.add_argument("--top", default="mfc", help="module name of the block")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks/scan_shift"))
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
@@ -61,7 +62,7 @@ def main():
     try:
         netlist = arguments.netlist or netlist_from_database(arguments.database, work)
         netlist, wrappers, _ = prepare_netlist(netlist, work)
-        flops = count_flops(netlist)
+        flops = count_flops(netlist, arguments.top)
         total = sum(flops.values())
         if total == 0:
             raise CheckError(f"{named} has no flip-flops")

@@ -1,0 +1,13 @@
+include flow/config.mk
+
+# DESIGN
+export DESIGN_NAME = mfc6
+
+# FLOORPLAN
+# The outline was derived once, at the RTL freeze, by the rule of
+# flow/floorplan_size.tcl: 10,195.2 um2 of cells after the scan swap and
+# 9,336.6 um2 of macros at 56% utilization. It is fixed here, so that a later
+# netlist change moves the utilization and never the outline.
+export PRE_FLOORPLAN_TCL =
+export CORE_AREA = 2.160 2.160 190.080 187.920
+export DIE_AREA = 0 0 192.240 190.080
