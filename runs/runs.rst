@@ -175,3 +175,25 @@ an estimate.
      - 0
      - 8,143
      - ``15_release_1_1.rst``
+   * - R16
+     - ``3818e43``
+     - ``mfc6`` synthesis, release 1.1 at ``LANES`` = 6, then with the pair copies: 70,930 cells, 9,439
+       flip-flops, 17 clock gates
+     -
+     -
+     -
+     -
+     -
+     - 9,507
+     - ``16_mfc6_synthesis.rst``
+   * - R17
+     - ``3818e43``
+     - ``mfc6`` trial through global route, derived outline; placed slack with the sign-off constraints,
+       global route with the flow's
+     - +54.8 placed, +12.8 routed
+     - 0
+     - -4.1
+     - 0
+     -
+     - 10,970
+     - ``17_mfc6_trial_layout.rst``
