@@ -253,35 +253,37 @@ the cuts that it calls for are in.
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Trial synthesis at six lanes (R1, on older RTL) gave 71,204 cells, 9,422 flip-flops and 17 clock gates,
-and the floorplan of R2 counted 10,288 um\ :sup:`2` of cells after the scan swap. A lane takes about 9,050
-cells against the 7,000 estimated, so ``mfc6`` is near 71,000 cells rather than the 52,000 of the
-requirements' estimates. Run R16 repeats the count on the current sources. The locked cell limit stays
-104,000, twice the estimate, which lets synthesis give up to 156,000 cells by the sign-off command's size
-ratio. The planned size of ``mfc6`` is about 71,000 cells.
+Trial synthesis at six lanes (R1, on older RTL) gave 71,204 cells, 9,422 flip-flops and 17 clock gates.
+The current sources repeat that count (R16): 70,726 cells for release 1.1 at six lanes, and 70,930 with
+the pair copies, with 9,439 flip-flops and 17 clock gates. A lane takes about 9,500 cells with its
+buffers, against the 7,000 estimated, so ``mfc6`` is near 71,000 cells rather than the 52,000 of the
+requirements' estimates. The locked cell limit stays 104,000, twice the estimate, which lets synthesis
+give up to 156,000 cells by the sign-off command's size ratio. The planned size of ``mfc6`` is about
+71,000 cells.
 
 The outline follows the rule of release 1.0: the cells after the scan swap and the macros at 56%
-utilisation, near square, with the height a multiple of 2.16 um and the width a multiple of 0.432 um.
-Between R3 and the 1.0 freeze the four-lane cells grew by 3.8% (7,324 to about 7,600 um\ :sup:`2`). R2's
-figure grown alike gives about 10,650 um\ :sup:`2` of cells. These are estimates until the RTL freeze.
+utilization, near square, with the height a multiple of 2.16 um and the width a multiple of 0.432 um.
+It was derived once, at the RTL freeze after R17, and written into ``mfc6/config.mk`` as a fixed core
+and die.
 
 =====================  ========================================  ========================================
-figure                 ``mfc6`` (estimate)                       ``mfc`` (release 1.0)
+figure                 ``mfc6`` (frozen RTL, R17)                ``mfc`` (release 1.0)
 =====================  ========================================  ========================================
-cells after scan swap  about 10,650 um\ :sup:`2`                 about 7,600 um\ :sup:`2`
-macros                 9,337 um\ :sup:`2`                        9,337 um\ :sup:`2`
-core                   190.08 x 187.92 um (35,720 um\ :sup:`2`)  174.96 x 172.80 um (30,233 um\ :sup:`2`)
-die                    194.40 x 192.24 um (37,371 um\ :sup:`2`)  179.28 x 177.12 um (31,754 um\ :sup:`2`)
+cells after scan swap  10,195.2 um\ :sup:`2`                     about 7,600 um\ :sup:`2`
+macros                 9,336.6 um\ :sup:`2`                      9,336.6 um\ :sup:`2`
+core                   187.920 x 185.760 um (34,908.02            174.96 x 172.80 um (30,233 um\ :sup:`2`)
+                       um\ :sup:`2`), 55.95%
+die                    192.240 x 190.080 um (36,540.98            179.28 x 177.12 um (31,754 um\ :sup:`2`)
+                       um\ :sup:`2`)
 aspect                 1.01                                      1.01
 =====================  ========================================  ========================================
 
-The 1.0 flow derives the core from the synthesised cell area on every build. Near 10,650 um\ :sup:`2`,
-another 30 um\ :sup:`2` of cells swaps the width and height of the core, and 45 um\ :sup:`2` moves the die
-by 84 um\ :sup:`2`, so a die-area goal would fail after any change of the netlist. The outline of ``mfc6``
-is therefore derived once, from its frozen netlist, and written into ``mfc6/config.mk`` as a fixed core and
-die. Later netlist changes move the utilisation and never the outline. The floorplan check holds the
-utilisation within one point of 56%, so that on a core of about 35,720 um\ :sup:`2` the cells may lie
-between about 10,310 and 11,020 um\ :sup:`2`. The die area then joins the locked limits as a goal.
+The 1.0 flow derives the core from the synthesized cell area on every build. Near 10,200 um\ :sup:`2`,
+another 30 um\ :sup:`2` of cells can swap the width and height of the core, and 45 um\ :sup:`2` can move the
+die by about 84 um\ :sup:`2`, so a die-area goal would fail after any change of the netlist. The outline of
+``mfc6`` is therefore fixed in its flow settings, and later netlist changes move the utilization and
+never the outline. The floorplan check holds the utilization within one point of 56%, so that on this
+core the cells may lie between about 9,863 and 10,561 um\ :sup:`2` after the scan swap.
 
 Floorplan and clock
 ~~~~~~~~~~~~~~~~~~~
@@ -311,9 +313,11 @@ routed (R12). Without relief ``mfc6`` would read about -34 ps placed and -83 ps 
 repair. The relief is the bank-select copies from the start, an SLVT share that may rise from the 18.5% of
 release 1.1 toward the limit of 35%, and, for a path that no placement fixes, a cut in the RTL of ``mfc6``
 before its freeze, with the report that calls for it.
+With the copies in, the trial R17 read +54.8 ps at global placement with the sign-off constraints and
++12.8 ps at global route with the flow's, so no cut was needed.
 
 Stall and broadcast group. At four lanes the group had +152.6 ps of setup at SS and +23.3 ps of hold at FF
-(R15). At six lanes the broadcast and the stall reach 1.5 times the loads across a die 8.4% wider, and
+(R15). At six lanes the broadcast and the stall reach 1.5 times the loads across a die 7.2% wider (192.24 against 179.28 um), and
 the group must stay positive at SS and FF with no timing exception.
 
 Hold. The macro inputs driven from flip-flops (address, enables and new-row bits) grow from 256 to 352,

@@ -124,3 +124,46 @@ from the flag's register.
 The mutant draw of the sign-off command on the patched sources put no mutant in the flag's logic. Three
 hand-made faults of ``mfc_egress.sv`` were each caught by ``test=saturation_flag``: the index term left
 out, the flag's register outside the result clock gate, and a compare on bits 14:0 only.
+
+Six-lane derivative mfc6
+------------------------
+
+The bench, the model tests and the vector generator of ``mfc6`` are the release 1.1 sources with the
+patch ``mfc6/bench.patch``, and the vectors are generated at six lanes when ``make mfc6-source`` builds
+the copy. The bench itself needs nothing lane-specific beyond the top's name, so the patch changes the
+cases. There are still eleven runs, and together they simulate in about 3 s.
+
+================================  =======================================================================
+bench run                         what it adds at six lanes
+================================  =======================================================================
+``test=backpressure +seed=1``,    the six motion regions of the two stripes take each candidate once,
+``test=toggle``                   so that every lane wins (62 to 145 results each) with ``out_ready`` low
+                                  on 54% and 49% of the cycles
+``test=directed``                 five stripes of equal-cost lane pairs, so that all 15 pairs tie at the
+                                  lowest score and the lower index must win; one exact halfway value of
+                                  ``a`` at every shift from 11 to 26, each reaching a result word
+``test=saturated_lane``           mask 0b100000 (lane 5 saturates alone) and 0b110000 (lanes 4 and 5 tie
+                                  at 32767, lane 4 wins with the flag), with lanes 0 to 3 masked off
+``test=saturation_flag``          lane 4 at exactly 32767, 32766 and -1, lane 5 saturated but losing, and
+                                  lane 5 alone clipped, also on a stripe's last result, under stalls
+``test=reset``                    unchanged; the stripe after the reset has lanes 4 and 5 winning
+================================  =======================================================================
+
+``in_tdata[175:128]`` is checked wherever lane 4 or 5 wins, and three cases drive random values on bits
+255:176. The model tests require masks 0b100000 and 0b110000 and the flag from lanes 4 and 5 at six lanes.
+
+On the sources of ``mfc6`` (``make mfc6-function``, ``make mfc6-coverage``) the bench passes, coverage
+reaches 540 of 540 lines and 117 of 117 branches, and mutants score 29 of 30 and 19 of 20 with two
+survivors:
+
+- ``rtl/mfc_lane.sv`` line 51 in lane 2, the carry-save bit of the division by 6400 that survives in
+  ``mfc`` as well.
+- ``rtl/mfc_control.sv``, the high pair's copy of ``pass2_bank_s23`` inverted. Its stage-24 copy follows
+  it, so both the read and the write of a column move to the other macro of the high pair, and the
+  read-word multiplexer follows them. Every history word is written in the current stripe before a valid
+  result reads it, so no port changes. No test can catch it, and it was set aside when ``mfc`` had a
+  single bank select.
+
+The four-state reset bench passes on the RTL of ``mfc6`` and finds the top's name in ``design.json``.
+Not generated: values just off a halfway point of ``a`` in every lane at every shift. Another draw
+(``--seed 2``) leaves a tie-mask bit of lane 0 that only such a value shows.
