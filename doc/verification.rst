@@ -161,8 +161,7 @@ survivors:
 - ``rtl/mfc_control.sv``, the high pair's copy of ``pass2_bank_s23`` inverted. Its stage-24 copy follows
   it, so both the read and the write of a column move to the other macro of the high pair, and the
   read-word multiplexer follows them. Every history word is written in the current stripe before a valid
-  result reads it, so no port changes. No test can catch it, and it was set aside when ``mfc`` had a
-  single bank select.
+  result reads it, so no port changes and no test can catch it.
 
 The four-state reset bench passes on the RTL of ``mfc6`` and finds the top's name in ``design.json``.
 Not generated: values just off a halfway point of ``a`` in every lane at every shift. Another draw
