@@ -37,12 +37,12 @@ early: place
 
 # ONE DESIGN
 # Its views, the command's verdict and every own check. All run, and any
-# failure fails the target.
+# failure fails the target. SIGNOFF_FLAGS can add --record.
 DESIGN_CHECKS := own-checks place-check check-views
 
 design-signoff: views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(DESIGN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -52,10 +52,13 @@ design-signoff: views
 # Release 1.0 on its own database, release 1.1 from the patched copy on the
 # ECO's database, then mfc6 from its copy, one after another so that no two
 # detailed routes run at once. The hand-off views of mfc are release 1.1's.
+# The copies have no locked folder beside them, so the lock of mfc6 is
+# judged from the project's root.
 signoff:
 	status=0; \
 	$(MAKE) design-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) mfc6-lock || status=1; \
 	$(MAKE) mfc6-design-signoff || status=1; \
 	exit $$status
 
