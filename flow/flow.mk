@@ -90,6 +90,15 @@ place: $(PLACED_ODB)
 place-report: place
 	$(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
+# STAGE TIMING
+# Worst slack of a saved stage at SS and FF with the sign-off constraints of
+# the functional mode, for example make stage-timing STAGE=5_1_grt.
+STAGE ?= 3_3_place_gp
+
+.PHONY: stage-timing
+stage-timing:
+	MFC_STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=flow/stage_timing.tcl RUN_LOG_NAME_STEM=stage_timing_$(STAGE)
+
 # CLOCK TREE
 # Resizing and detailed placement finish the placement stage first.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/3_3_place_gp.odb

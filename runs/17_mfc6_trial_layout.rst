@@ -69,7 +69,7 @@ enable is free and the shift paths are timed at 1 ns as well.
    * - setup at global route before the Vt repair, SS
      -
      - -14.6 ps (R4)
-     - +12.8 ps, no violation to repair
+     - +12.8 ps (flow), +12.9 ps (sign-off constraints), no violation to repair
    * - overflow at global route
      -
      - 0
@@ -90,5 +90,16 @@ above was written into ``mfc6/config.mk`` as a fixed core of 187.920 x 185.760 u
 
 The plan's estimate of about -34 ps placed and -80 ps at global route assumed no relief, and it came out
 better than that because the bank select's fanout halved and because the timing-driven placement kept the
-two copies beside their pairs. Not checked here: the ``func`` slack at global route with the sign-off
-constraints, since the placement check reads only the placed database.
+two copies beside their pairs.
+
+``flow/stage_timing.tcl`` read the same databases with the sign-off constraints of ``func`` at both
+corners (placement parasitics up to the clock tree, and a global route of its own for the globally routed
+database). The first full pass R18 has the same floorplan and placement (identical databases, MD5
+``70992b2f`` for the placed one), so these figures are its too::
+
+    3_3_place_gp slow: worst setup slack 54.8 ps, worst hold slack 8.0 ps
+    3_3_place_gp fast: worst setup slack 396.1 ps, worst hold slack -4.1 ps
+    4_cts slow: worst setup slack 45.6 ps, worst hold slack 26.5 ps
+    4_cts fast: worst setup slack 349.9 ps, worst hold slack 12.5 ps
+    5_1_grt slow: worst setup slack 12.9 ps, worst hold slack 35.9 ps
+    5_1_grt fast: worst setup slack 342.1 ps, worst hold slack 11.9 ps
