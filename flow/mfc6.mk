@@ -30,12 +30,13 @@ mfc6-source:
 # TARGETS IN THE COPY
 # Any target of the project runs on the derivative as mfc6-TARGET, with the
 # derivative's top, sign-off configuration and flow settings. MFC6_FLAGS
-# passes options to that make, such as -o place.
+# passes options to that make, such as -o place. The outline that the view
+# check expects is the die of mfc6/config.mk.
 MFC6_RESULTS := $(MFC6_WORK)/orfs/results/asap7/mfc6/base
 MFC6 := $(MAKE) --no-print-directory -C $(MFC6_SOURCE) TOP=mfc6 CONFIG=signoff/mfc6.toml \
 	FLOW_CONFIG=mfc6/config.mk FLOW_THREADS=$(FLOW_THREADS) JOBS=$(JOBS) \
 	VIEW_DB=build/orfs/results/asap7/mfc6/base/6_final.odb \
-	VIEW_GDS=build/orfs/results/asap7/mfc6/base/6_final.gds
+	VIEW_GDS=build/orfs/results/asap7/mfc6/base/6_final.gds VIEW_OUTLINE='192.24 190.08'
 
 mfc6-%: mfc6-source
 	$(MFC6) $(MFC6_FLAGS) $*

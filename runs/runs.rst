@@ -197,3 +197,14 @@ an estimate.
      -
      - 10,970
      - ``17_mfc6_trial_layout.rst``
+   * - R18
+     - ``f31f6b4``
+     - ``mfc6`` first full pass to GDS, ``SIGNOFF PASS`` on ``signoff/mfc6.toml`` (27 checks), own checks
+       pass; the view check failed on the outline of ``mfc`` until it took the outline as an argument
+     - +61.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 10,998
+     - ``18_mfc6_first_pass.rst``

@@ -17,7 +17,7 @@ TOP = "mfc"
 CORNERS = ["ss", "ff"]
 
 # ABSTRACT
-OUTLINE_UM = (179.28, 177.12)
+OUTLINE_UM = (179.28, 177.12)  # mfc; --outline gives another block's
 PIN_SIDES = [
     (r"in_", "west", "M4"),
     (r"out_|scan_", "east", "M4"),
@@ -490,15 +490,18 @@ def compare_sdc(mode, corner, sessions, report):
 
 
 def main():
-    global TOP
+    global TOP, OUTLINE_UM
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--top", default="mfc", help="cell name of the block")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), default=OUTLINE_UM,
+                        help="die of the block in um")
     parser.add_argument("--work", default=None)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     TOP = arguments.top
+    OUTLINE_UM = tuple(arguments.outline)
     view_files = [name.format(TOP) for name in VIEW_NAMES]
     report = Report()
     views = arguments.views

@@ -52,8 +52,9 @@ own-checks:
 # the constraints, at SS and FF. Each timing session runs on one thread.
 VIEWS ?= build/views
 VIEW_CHECK_JOBS ?= 4
+VIEW_OUTLINE ?= 179.28 177.12
 
 .PHONY: check-views
 
 check-views:
-	openroad -python -no_init -no_splash -exit scripts/check_views.py --top $(TOP) --views $(VIEWS) --jobs $(VIEW_CHECK_JOBS)
+	openroad -python -no_init -no_splash -exit scripts/check_views.py --top $(TOP) --outline $(VIEW_OUTLINE) --views $(VIEWS) --jobs $(VIEW_CHECK_JOBS)

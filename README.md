@@ -13,6 +13,58 @@ Macros (dark) sit on the north and south core edges, the second-pass pairs face 
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops. The picture is of the release 1.1 database of run R15.
 
+## Release 2.0: six-lane derivative mfc6 (in progress)
+
+`mfc6` is release 1.1's function at `LANES` = 6, so that all six candidates of every ingress beat are
+scored, on its own outline at the same targets. Its sources are made by `make mfc6-source` from committed
+files: a copy of the project in `build/mfc6/src` with `eco/saturation.patch` and then `mfc6/rtl.patch`
+and `mfc6/bench.patch` applied, and vectors generated at six lanes. `rtl/` and the 1.1 patch are
+unchanged, and `make mfc6-TARGET` runs any target of the project on the derivative. From the start each
+second-pass macro pair has its own copy of the stage-24 bank select and of the other second-pass control
+registers, kept apart in synthesis. Releases 1.0 and 1.1 keep rebuilding and signing off from their own
+sources.
+
+![mfc6 after routing](runs/layout_mfc6.png)
+
+Closed so far:
+
+- Synthesis of the six-lane sources repeats R1: 70,930 cells, 9,439 flip-flops, 17 clock gates (R16,
+  [runs/16_mfc6_synthesis.rst](runs/16_mfc6_synthesis.rst)).
+- The trial placement read +54.8 ps of setup at SS with the sign-off constraints and global route had no
+  overflow, so the RTL froze without cuts on `mfc6/rtl.patch` of commit `3818e43` (R17,
+  [runs/17_mfc6_trial_layout.rst](runs/17_mfc6_trial_layout.rst)).
+- The outline is fixed in `mfc6/config.mk`: core 187.920 x 185.760 um, die 192.240 x 190.080 um
+  (36,540.98 um2), from 56% utilization of the frozen netlist.
+- The first full pass R18 ([runs/18_mfc6_first_pass.rst](runs/18_mfc6_first_pass.rst)) gave SIGNOFF PASS
+  on `signoff/mfc6.toml` (27 checks; `lock` passes from the project's root with `make mfc6-lock`), and every
+  own check passes. Bench, coverage (100% of lines and branches) and mutants (29 of 30 and 19 of 20) pass on
+  the derivative's sources.
+- `make signoff` signs off release 1.0, the 1.1 ECO and `mfc6` in turn, and CI runs the derivative's
+  function, coverage, reset, placement and early checks.
+
+| target | requirement | `mfc6`, run R18 |
+|---|---|---|
+| setup slack | positive at SS | +61.9 ps (func, SS), +345.6 ps (FF), shift +5.63 ns |
+| hold slack | positive at SS and FF | +6.5 ps (FF), +33.7 ps (SS) |
+| skew | 80 ps | 70.5 ps at SS, 49.0 ps at FF; `signoff`'s clock skew 70.5 ps |
+| scan | eight chains | 1,179 or 1,180 flip-flops, shift simulated through all |
+| starting utilization, aspect | 56%, within 1.3:1 | 55.99% on the fixed outline, 1.01 |
+| SLVT share | at most 35% | 17.1% |
+| hold buffers | under 8% of cell area | 5.22% (7,878 buffers) |
+| static IR drop | 3% per rail | 1.23% (8.61 mV) at 83.5 mW, an estimate from the SRAM's typical view |
+| stall and broadcast group | positive at SS and FF | 1,240 endpoints, setup +95.9 / +471.4 ps, hold +68.5 / +20.6 ps |
+| throughput, latency | one pixel per cycle, at most 35 cycles | 1,000 per 1,000 cycles, 31 cycles |
+| cells | planned about 71,000 | 70,924 after synthesis, 79,518 after routing |
+
+Open for `mfc6`:
+
+- The static drop is 1.23%, over the 1.22% that its grid was meant to keep so that the top keeps 1.78% of
+  the 3% per rail. The grid is still that of release 1.0.
+- Hold at FF is +6.5 ps inside the block, against +12.6 ps in `mfc`, so flat timing at the top has less
+  room (the integration notes give the margins).
+- No `signoff run --release`, and one DRC draw (80 of 400 windows).
+- CI with the derivative's steps has not yet been timed on a quiet machine.
+
 ## Release 1.1
 
 Release 1.1 adds bit 20 of the result word, `saturated`: 1 when the winning score sits at the upper limit
@@ -140,10 +192,11 @@ a reason from a report, a review finding or a failing test. Release 1.1's change
 | `tests/xcheck/`, `tests/scan/` | benches of the four-state reset check and the scan shift check |
 | `tb/` | self-checking top-level testbench |
 | `eco/` | release 1.1 patch of the RTL, model, vectors and tests |
+| `mfc6/` | the six-lane derivative's RTL and bench patches and its flow settings |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, view check; hold report by stage, layout picture |
-| `signoff/` | sign-off configurations of release 1.0 and the ECO, their shared part, and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0, the ECO and `mfc6`, their shared part, and the locked limits |
 | `doc/` | specification, plan, design review, verification and integration notes (reStructuredText) |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
@@ -153,8 +206,9 @@ Required tools: OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), Ve
 KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
 
 The test command is `make ci` (it runs `.ci/run`): model tests, the bench, mutants and coverage through
-`signoff` for release 1.0 and model tests, bench and mutants for the patched copy of release 1.1, the
-four-state reset check, the flow through global placement with its checks, and the early
+`signoff` for release 1.0, model tests, bench and mutants for the patched copy of release 1.1, and model
+tests, bench, mutants, coverage and the four-state reset check for `mfc6`, the four-state reset check of
+release 1.0, and for both `mfc` and `mfc6` the flow through global placement with its checks and the early
 sign-off run on the placed database. It ends with a line `N passed, N failed`.
 
 | target | what it does |
@@ -165,7 +219,11 @@ sign-off run on the placed database. It ends with a line `N passed, N failed`.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `hold`, `setup`, `final` | flow stages, each saved as a database; `hold` and `setup` are the ECOs on the routed block |
 | `make place-check` | constraints in each mode, macros, supply and the floorplan and scan targets |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC; fails on a missing or empty view |
-| `make signoff` | the flow to GDS, the ECO, the hand-off views of release 1.1, the whole `signoff` run and the own checks of both releases |
+| `make signoff` | release 1.0 to GDS, the ECO, the hand-off views of release 1.1, then `mfc6` to GDS and its views, each with the whole `signoff` run and every own check, one after another |
+| `make design-signoff` | one design's views, `signoff` run, own checks, placement check and view check |
+| `make mfc6-source`, `make mfc6-TARGET` | the derivative's copy in `build/mfc6/src`, and any target above run there (for example `mfc6-place`, `mfc6-function`, `mfc6-design-signoff`) |
+| `make mfc6-lock` | the derivative's lock, judged from the project's root |
+| `make stage-timing STAGE=5_1_grt` | worst slack of a saved stage at SS and FF with the sign-off constraints |
 | `make check-views` | reads the views as the top level will: abstract placed at R0 and MX, models against the routed block, SPEF annotation |
 | `make own-checks` | four-state reset, scan shift and timing-target scripts on the final database |
 
