@@ -349,4 +349,5 @@ one of them unseen.
 
 CI runs the lock, model tests, bench with mutants, coverage and four-state reset check of ``mfc6`` beside
 those of ``mfc``, and its flow through global placement with the placement checks and
-``signoff run --early`` on its placed database, within about 20 minutes in all (run R19).
+``signoff run --early`` on its placed database. The aim is about 20 minutes in all, and on four cores
+it took 23 minutes (run R19).

@@ -208,3 +208,14 @@ an estimate.
      - 0
      - 10,998
      - ``18_mfc6_first_pass.rst``
+   * - R19
+     - ``825e0ff``
+     - CI with the derivative's steps on four pinned cores: 18 passed, 0 failed, 1,363 s; a second layout
+       with four placement threads for ``mfc6`` ran slower and was stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``19_ci_time_mfc6.rst``

@@ -63,7 +63,8 @@ Open for `mfc6`:
 - Hold at FF is +6.5 ps inside the block, against +12.6 ps in `mfc`, so flat timing at the top has less
   room (the integration notes give the margins).
 - No `signoff run --release`, and one DRC draw (80 of 400 windows).
-- CI with the derivative's steps has not yet been timed on a quiet machine.
+- CI with the derivative's steps passes in 1,363 s on four cores, 23 minutes against the aim of 20 (R19,
+  [runs/19_ci_time_mfc6.rst](runs/19_ci_time_mfc6.rst)); no check was dropped to shorten it.
 
 ## Release 1.1
 
