@@ -219,3 +219,14 @@ an estimate.
      -
      -
      - ``19_ci_time_mfc6.rst``
+   * - R20
+     - ``825e0ff``
+     - ``mfc6`` grid trial, M7 straps at 10.8 um instead of 21.6 (uncommitted edit in a scratch copy),
+       floorplan to detailed route; the flow's own worst drop 51.7 mV against 68.8 mV in R18
+     - +12.9 (global route)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``20_mfc6_grid_trial.rst``

@@ -59,7 +59,9 @@ Closed so far:
 Open for `mfc6`:
 
 - The static drop is 1.23%, over the 1.22% that its grid was meant to keep so that the top keeps 1.78% of
-  the 3% per rail. The grid is still that of release 1.0.
+  the 3% per rail. The grid is still that of release 1.0. A trial with M7 straps at half the pitch (R20,
+  [runs/20_mfc6_grid_trial.rst](runs/20_mfc6_grid_trial.rst)) cut the flow's own worst drop by a quarter
+  and routed clean, but is not yet signed off or committed.
 - Hold at FF is +6.5 ps inside the block, against +12.6 ps in `mfc`, so flat timing at the top has less
   room (the integration notes give the margins).
 - No `signoff run --release`, and one DRC draw (80 of 400 windows).
