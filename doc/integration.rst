@@ -195,7 +195,7 @@ holds its views to the same margins with the view check. What differs for the to
   ``mfc6_shift.sdc``. The SDC files stand alone like those of ``mfc`` and name a reference pin of
   ``mfc6.v``.
 - The outline is larger than that of ``mfc``, and the pin positions follow it. The orientation rule (R0
-  or MX only) still holds. The figures below are those of run R18.
+  or MX only) still holds. The figures below are those of run R20.
 
   ========================  ============================================================================
   item                      value
@@ -210,17 +210,17 @@ holds its views to the same margins with the view check. What differs for the to
   and a top built for it may drive them with anything and leave them untimed. ``mfc6`` registers them at
   the port like bits 127:0, against the same 450 ps input budget. The census unit must deliver them with
   the rest of the beat, and the top must time them. Bits 255:176 stay reserved and may carry any value.
-- The grid of ``mfc6`` was meant to keep the block's own static drop at or below the 1.22% of ``mfc``, so
-  that the top keeps its share of 1.78% of the 3% limit on each rail. On the grid of release 1.0 it drops
-  1.23% (8.61 mV) at 83.5 mW on the workload (R18, an estimate from the SRAM's typical view and 3 mW a
-  macro), so a top built for this ``mfc6`` may drop 1.77% up to the block's M9 straps.
+- The grid of ``mfc6`` keeps the block's own static drop below the 1.22% of ``mfc``, so that the top keeps
+  its share of 1.78% of the 3% limit on each rail. Its M7 straps stand 10.8 um apart instead of 21.6, and
+  it drops 0.86% (6.00 mV) at 83.5 mW on the workload (R20, an estimate from the SRAM's typical view and
+  3 mW a macro). On the grid of ``mfc`` it dropped 1.23% (R18). The M9 straps and pins are those of
+  ``mfc``.
 - The clock figures and the port skew of ``mfc`` do not carry over. The top's tree should deliver the edge
   to the ``clk`` pin of ``mfc6`` earlier than to its own registers by the mean arrival of ``mfc6`` itself,
-  at each corner, and the port budgets count from that arrival. In R18 the mean arrival at the registers
-  is 320.0 ps at SS and 188.8 ps at FF in ``func`` (356.2 and 206.4 ps in ``shift``), the skew over
-  flip-flops and SRAM clock pins 70.5 ps at SS and 49.0 ps at FF, and the port skew 37.5 ps. Hold at FF
-  inside the block is +6.5 ps, against +12.6 ps in ``mfc``, so the 4 to 6 ps by which flat timing can
+  at each corner, and the port budgets count from that arrival. In R20 the mean clock arrival is
+  319.2 ps at SS and 188.8 ps at FF, ``signoff``'s clock skew 64.3 ps and the port skew 33.4 ps. Hold at
+  FF inside the block is +8.9 ps, against +12.6 ps in ``mfc``, so the 4 to 6 ps by which flat timing can
   read worse leave little room, and the top should time ``mfc6`` flat.
 - The scan chains are longer. There are still eight, each from ``scan_in[i]`` to ``scan_out[i]``, within
   one flip-flop of each other and inverting once for each flip-flop: 1,179 flip-flops in chains 0 and 4
-  and 1,180 in the others (R18).
+  and 1,180 in the others (R18 and R20).

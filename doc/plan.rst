@@ -331,6 +331,8 @@ and raises the logic's power per unit of core area by about 19%. On the 1.0 grid
 be about 1.45%. The grid of ``mfc6`` keeps its own drop at or below 1.22%, with closer straps where needed,
 so that the top keeps its share of 1.78% of the 3% per rail. If it cannot, the integration notes of
 ``mfc6`` state the smaller share that the top then has.
+On the 1.0 grid the first full pass dropped 1.23% (R18). With the M7 straps at 10.8 um instead of 21.6,
+so that each M6 strap is fed every 10.8 um, it drops 0.86% (R20), and ``mfc6/config.mk`` sets that pitch.
 
 Scan. Eight chains of about 1,180 flip-flops (the 9,422 of R1 over eight), within one flip-flop of each
 other.

@@ -11,3 +11,8 @@ export DESIGN_NAME = mfc6
 export PRE_FLOORPLAN_TCL =
 export CORE_AREA = 2.160 2.160 190.080 187.920
 export DIE_AREA = 0 0 192.240 190.080
+
+# POWER GRID
+# M7 straps at half the pitch of mfc, since the logic draws more current per
+# area and the block's own drop must stay near that of mfc.
+export MFC_M7_PITCH = 10.8

@@ -221,12 +221,13 @@ an estimate.
      - ``19_ci_time_mfc6.rst``
    * - R20
      - ``825e0ff``
-     - ``mfc6`` grid trial, M7 straps at 10.8 um instead of 21.6 (uncommitted edit in a scratch copy),
-       floorplan to detailed route; the flow's own worst drop 51.7 mV against 68.8 mV in R18
-     - +12.9 (global route)
-     -
-     -
+     - ``mfc6`` with M7 straps at 10.8 um (edited into a scratch copy; committed later as
+       ``MFC_M7_PITCH``), floorplan to GDS and ``SIGNOFF PASS`` (27 checks), own checks pass; drop 0.86%
+       against 1.23% in R18
+     - +50.3
+     - 0
+     - +8.9
      - 0
      - 0
-     -
+     - 10,987
      - ``20_mfc6_grid_trial.rst``

@@ -32,15 +32,15 @@ mfc-eco,wire_length_um,241936
 mfc6,bench_cycles,5871
 mfc6,bench_latency_cycles,31
 mfc6,bench_pixels_per_kcycle,1000
-mfc6,cell_area_um2,10997.6
+mfc6,cell_area_um2,10986.9
 mfc6,core_area_um2,34908
 mfc6,die_area_um2,36541
 mfc6,excepted_endpoints,0
 mfc6,exceptions,2
-mfc6,hold_slack_ns,0.006494
+mfc6,hold_slack_ns,0.008886
 mfc6,period_ns,1
-mfc6,power_mw,83.5225
-mfc6,setup_slack_ns,0.061928
+mfc6,power_mw,83.5181
+mfc6,setup_slack_ns,0.050307
 mfc6,synth_cells,70924
 mfc6,timed_endpoints,40360
-mfc6,wire_length_um,337952
+mfc6,wire_length_um,336782

@@ -39,31 +39,33 @@ Closed so far:
   on `signoff/mfc6.toml` (27 checks; `lock` passes from the project's root with `make mfc6-lock`), and every
   own check passes. Bench, coverage (100% of lines and branches) and mutants (29 of 30 and 19 of 20) pass on
   the derivative's sources.
+- Its static drop of 1.23% was over the 1.22% that the derivative's grid must keep. M7 straps at half the
+  pitch (`MFC_M7_PITCH` = 10.8 in `mfc6/config.mk`, release 1.0's grid unchanged) brought it to 0.86%, and
+  that pass, R20 ([runs/20_mfc6_grid_trial.rst](runs/20_mfc6_grid_trial.rst)), gave SIGNOFF PASS again with
+  every own check passing. The table below is R20's, the state of the committed settings.
 - `make signoff` signs off release 1.0, the 1.1 ECO and `mfc6` in turn, and CI runs the derivative's
   function, coverage, reset, placement and early checks.
 
-| target | requirement | `mfc6`, run R18 |
+| target | requirement | `mfc6`, run R20 |
 |---|---|---|
-| setup slack | positive at SS | +61.9 ps (func, SS), +345.6 ps (FF), shift +5.63 ns |
-| hold slack | positive at SS and FF | +6.5 ps (FF), +33.7 ps (SS) |
-| skew | 80 ps | 70.5 ps at SS, 49.0 ps at FF; `signoff`'s clock skew 70.5 ps |
+| setup slack | positive at SS | +50.3 ps (func, SS), +351.8 ps (FF), shift +5.65 ns |
+| hold slack | positive at SS and FF | +8.9 ps (FF), +31.4 ps (SS) |
+| skew | 80 ps | 64.3 ps at SS, 48.5 ps at FF; `signoff`'s clock skew 64.3 ps |
 | scan | eight chains | 1,179 or 1,180 flip-flops, shift simulated through all |
 | starting utilization, aspect | 56%, within 1.3:1 | 55.99% on the fixed outline, 1.01 |
-| SLVT share | at most 35% | 17.1% |
-| hold buffers | under 8% of cell area | 5.22% (7,878 buffers) |
-| static IR drop | 3% per rail | 1.23% (8.61 mV) at 83.5 mW, an estimate from the SRAM's typical view |
-| stall and broadcast group | positive at SS and FF | 1,240 endpoints, setup +95.9 / +471.4 ps, hold +68.5 / +20.6 ps |
+| SLVT share | at most 35% | 17.2% |
+| hold buffers | under 8% of cell area | 5.14% (7,754 buffers) |
+| static IR drop | 3% per rail | 0.86% (6.00 mV) at 83.5 mW, an estimate from the SRAM's typical view |
+| stall and broadcast group | positive at SS and FF | 1,240 endpoints, setup +122.3 / +478.9 ps, hold +64.7 / +23.2 ps (SS / FF) |
 | throughput, latency | one pixel per cycle, at most 35 cycles | 1,000 per 1,000 cycles, 31 cycles |
-| cells | planned about 71,000 | 70,924 after synthesis, 79,518 after routing |
+| cells | planned about 71,000 | 70,924 after synthesis, 79,401 after routing |
 
 Open for `mfc6`:
 
-- The static drop is 1.23%, over the 1.22% that its grid was meant to keep so that the top keeps 1.78% of
-  the 3% per rail. The grid is still that of release 1.0. A trial with M7 straps at half the pitch (R20,
-  [runs/20_mfc6_grid_trial.rst](runs/20_mfc6_grid_trial.rst)) cut the flow's own worst drop by a quarter
-  and routed clean, but is not yet signed off or committed.
-- Hold at FF is +6.5 ps inside the block, against +12.6 ps in `mfc`, so flat timing at the top has less
+- Hold at FF is +8.9 ps inside the block, against +12.6 ps in `mfc`, so flat timing at the top has less
   room (the integration notes give the margins).
+- R20 ran from a scratch copy with the pitch edited into `flow/pdn.tcl`. The committed settings write a
+  byte-identical grid database, but the committed sources have not been built from a clean checkout.
 - No `signoff run --release`, and one DRC draw (80 of 400 windows).
 - CI with the derivative's steps passes in 1,363 s on four cores, 23 minutes against the aim of 20 (R19,
   [runs/19_ci_time_mfc6.rst](runs/19_ci_time_mfc6.rst)); no check was dropped to shorten it.
