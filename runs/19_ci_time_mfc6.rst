@@ -53,3 +53,7 @@ aim of 20. The sum of the step times weighted by their threads is about 5,500 co
 cannot finish in much under 23 minutes without dropping or shortening a check. None was dropped. What we
 did not try: running the four sessions of each placement check side by side, which needs a change to
 the flow's makefile, and a machine with more cores, on which the script uses up to eight.
+
+After the grid of ``mfc6`` changed (commit ``b54eaad``), CI ran once more on a fresh clone with the eight
+cores that the script takes at most, as a check of that commit: 18 passed, 0 failed, 981 s. The line of
+``mfc6`` again set the time (synthesis and floorplan 355 s, placement 429 s on four threads).
