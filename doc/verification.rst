@@ -32,17 +32,29 @@ run                               traffic
 ``test=short_stripe``             9 x 10 stripes with input bubbles over a guide that changes along a row
 ``test=directed``                 reciprocal carry, empty mask, ties, saturation, clip of the cost, wide
                                   spread of the b numerator, negative winning scores on every lane
+``test=halfway_a``                ``a`` just above and just below a halfway point and on an odd integer,
+                                  at every shift from 11 to 26 in every lane
 ``test=bright_b``                 bright checkerboard of the second review
 ``test=saturated_lane``           a lane at 32767 with lower lanes masked
 ``test=reset``                    resets in mid-stripe with ``out_ready`` low through them, and a beat in
                                   the first cycle after each reset
 ================================  =======================================================================
 
-Every case drives references for candidates 4 and 5, and 25 of its 30 configuration beats set mask bit 4
+Every case drives references for candidates 4 and 5, and 41 of its 46 configuration beats set mask bit 4
 or 5, so a block that read either would give results other than the model's. The model test
 ``test_cases_hold_for_every_lane_count`` shows that the directed case changes when six lanes are built. No
 case sends a mask that enables candidates 4 or 5 alone, so the empty result of such a mask is checked in
 the model only (``test_lanes_parameter_disables_upper_candidates``).
+
+``test=halfway_a`` works the rounding of ``a`` in the interface specification (section First pass), with
+one stripe for each shift s. In every lane the stripe holds three 5 x 5 windows, whose C m lies
+2\ :sup:`s-11` above a halfway point, 2\ :sup:`s-11` below one (2\ :sup:`-17` of a unit of ``a`` either
+way), or on an integer, and each of them rounds to an odd ``a``. The RTL adds half a unit and takes a tie
+when the low s + 6 bits of the sum are zero. The value above a halfway point leaves bit s - 11 alone there
+and the integer leaves bit s + 5, so over the sixteen shifts each of bits 0 to 31 stands alone once in every
+lane. The windows have three or four guide levels, so C depends only on the sum of costs of each level, and
+the generator solves for those sums. It asserts for every window that ``a`` is odd and that a unit more or
+less changes a result word, with the lane cheap in its band and every other lane at cost 15.
 
 The sign-off command runs the bench on the RTL, on the synthesised netlist and on the final netlist
 (from three random starts and from all ones), measures coverage, and draws mutants.
@@ -61,6 +73,28 @@ the ports.
 - ``rtl/mfc_control.sv``, the reset value of ``pass2_access_s24``. It allows at most one extra
   second-pass write and running-sum update at the reset, which leave the history before any valid result
   reads it.
+
+Another draw (``--seed 2``) left two more survivors in lane 0, in the tie detection of ``a`` at
+``rtl/mfc_lane.sv`` lines 242 and 243: bit 29 of the masked low bits stuck at 0, and bit 2 of the mask
+width ``shift_s20 + 6`` stuck at 0. The first takes a sum for a tie when bit 29 is its only low bit set,
+and the second when its low bits are zero below bit s + 2, at shifts 14 to 17 and 22 to 25. An odd integer
+``a`` leaves bit s + 5 alone, which shows both (at shift 24 for the first), and ``test=halfway_a`` catches
+both. The draws below were run with ``signoff run CONFIG --only design,bench,mutants -j 4``, with
+and without ``--seed 2``, for release 1.0 from the project's root and for release 1.1 and ``mfc6`` in their
+copies. Each cell gives the mutants caught of 30 and of 20 in control logic.
+
+=====================  ==========  ======================  ======================
+configuration          draw        before                  with ``halfway_a``
+=====================  ==========  ======================  ======================
+``mfc.toml``           default     28 and 19               28 and 19
+``mfc.toml``           seed 2      28 and 20               30 and 20
+``mfc_eco.toml``       default     28 and 19               28 and 19
+``mfc_eco.toml``       seed 2      28 and 20               30 and 20
+``mfc6.toml``          default     29 and 19               29 and 19
+``mfc6.toml``          seed 2      29 and 20               30 and 20
+=====================  ==========  ======================  ======================
+
+The default draws keep the survivors listed here and, for ``mfc6``, those listed in its section.
 
 Own checks
 ----------
@@ -114,7 +148,7 @@ bench run                         what it adds
 Of the existing vectors only ``saturated_lane`` changes (four results gain the flag). The backpressure and
 reset cases are unchanged, and every run now requires bits 31:21 to be zero. The model tests
 ``test_saturated_flag`` and ``test_lowest_score_bound`` check the flag and the lowest reachable score of
--24,783 that the specification derives. In the copy, 25 of the 33 configuration beats set mask bit 4 or 5.
+-24,783 that the specification derives. In the copy, 41 of the 49 configuration beats set mask bit 4 or 5.
 
 On a gate netlist the four-state reset bench lets bit 20 be unknown only while bits 18:0 are unknown, since
 the flag is decoded from the score and the index. It passed on the patched RTL and on the synthesised
@@ -131,7 +165,9 @@ Six-lane derivative mfc6
 The bench, the model tests and the vector generator of ``mfc6`` are the release 1.1 sources with the
 patch ``mfc6/bench.patch``, and the vectors are generated at six lanes when ``make mfc6-source`` builds
 the copy. The bench itself needs nothing lane-specific beyond the top's name, so the patch changes the
-cases. There are still eleven runs, and together they simulate in about 3 s.
+cases. There are twelve runs, the most that the sign-off command takes. Together they simulate in 2.8 s,
+0.8 s of it in ``test=halfway_a`` (13,840 beats over 18,354 cycles), and the bench check takes 13.8 s with
+its build (``signoff run signoff/mfc6.toml --only bench -j 4`` in the copy).
 
 ================================  =======================================================================
 bench run                         what it adds at six lanes
@@ -142,6 +178,8 @@ bench run                         what it adds at six lanes
 ``test=directed``                 five stripes of equal-cost lane pairs, so that all 15 pairs tie at the
                                   lowest score and the lower index must win; one exact halfway value of
                                   ``a`` at every shift from 11 to 26, each reaching a result word
+``test=halfway_a``                the same values in lanes 4 and 5, so each shift has a stripe of 18
+                                  windows
 ``test=saturated_lane``           mask 0b100000 (lane 5 saturates alone) and 0b110000 (lanes 4 and 5 tie
                                   at 32767, lane 4 wins with the flag), with lanes 0 to 3 masked off
 ``test=saturation_flag``          lane 4 at exactly 32767, 32766 and -1, lane 5 saturated but losing, and
@@ -164,5 +202,5 @@ survivors:
   result reads it, so no port changes and no test can catch it.
 
 The four-state reset bench passes on the RTL of ``mfc6`` and finds the top's name in ``design.json``.
-Not generated: values just off a halfway point of ``a`` in every lane at every shift. Another draw
-(``--seed 2``) leaves a tie-mask bit of lane 0 that only such a value shows.
+The draw of ``--seed 2`` left bit 29 of the masked low bits of lane 0 stuck at 0, and ``test=halfway_a``
+catches it (the table under Mutants that survive).
