@@ -1,7 +1,8 @@
 # ROUTE STAGE INPUTS
 ROUTE_INPUTS :=
 FINAL_INPUTS := flow/final_report_pre.tcl flow/libraries.tcl flow/eco_clock_vt.tcl flow/final_views.tcl
-HOLD_INPUTS := flow/extract.tcl flow/eco_hold.tcl
+HOLD_INPUTS := flow/extract.tcl flow/eco_hold.tcl flow/eco_hold_sites.tcl flow/eco_hold_passes.sh flow/eco_route.tcl \
+	scripts/eco_wire_diff.py
 SETUP_INPUTS := flow/extract.tcl flow/eco_setup_vt.tcl
 
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_COMMON) $(ROUTE_INPUTS) FORCE
@@ -47,28 +48,40 @@ $(FLOW_RESULTS)/6_1_clock_vt.odb: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_route.o
 
 # HOLD ECO
 # Endpoints under the hold target at FF get more delay on their shortest
-# paths, on the extracted database, and the ECO writes 6_final.* again.
+# paths, on the extracted database, and the ECO writes 6_final.* again. A
+# design whose settings give MFC_HOLD_ROUTE = changed routes only the nets
+# that the ECO changed, in passes, and the wire check after each pass fails
+# the stage if any other net's wire differs from that of the pass before.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+HOLD_ROUTE := $(call flow_setting,MFC_HOLD_ROUTE)
+ECO_SETTINGS := MFC_HOLD_ROUTE=$(HOLD_ROUTE) MFC_ECO_PARASITICS_FIRST=$(call flow_setting,MFC_ECO_PARASITICS_FIRST)
+
 $(FLOW_RESULTS)/6_2_hold.odb: $(FLOW_STAMPS)/hold $(FLOW_RESULTS)/6_1_clock_vt.odb
-	rm -f $@ $(FLOW_RESULTS)/6_final.gds
+	rm -f $@ $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_2_hold_pass*
 	MFC_SPEF_DB=$(FLOW_RESULTS)/6_1_clock_vt.odb MFC_SPEF_OUTPUT=$(FLOW_RESULTS)/6_1_clock_vt.spef \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $(FLOW_LOGS)/6_2_extract.log 2>&1
-	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_SCAN_ENABLE_FREE=1 openroad -no_init -no_splash \
+ifeq ($(HOLD_ROUTE),changed)
+	MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) flow/eco_hold_passes.sh $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_THREADS) \
+	  || { rm -f $@; exit 1; }
+else
+	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) openroad -no_init -no_splash \
 	  -threads $(FLOW_THREADS) -exit flow/eco_hold.tcl > $(FLOW_LOGS)/6_2_eco_hold.log 2>&1
+endif
 
 .PHONY: hold
 hold: $(FLOW_RESULTS)/6_2_hold.odb
 
 # SETUP RECOVERY
-# The hold ECO routes every wire again, so a path can end up below the setup
-# slack of the block before it. Cells on such paths take their SLVT flavour
+# The hold ECO can route every wire again, so a path can end up below the
+# setup slack of the block before it. Cells on such paths take their SLVT flavour
 # where hold allows, on the extracted database, and 6_final.* are written again.
 $(FLOW_RESULTS)/6_3_setup.odb: $(FLOW_STAMPS)/setup $(FLOW_RESULTS)/6_2_hold.odb
 	rm -f $@ $(FLOW_RESULTS)/6_final.gds
 	MFC_SPEF_DB=$(FLOW_RESULTS)/6_2_hold.odb MFC_SPEF_OUTPUT=$(FLOW_RESULTS)/6_2_hold.spef \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $(FLOW_LOGS)/6_3_extract.log 2>&1
-	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_HOLD_LOG=$(FLOW_LOGS)/6_2_eco_hold.log MFC_SCAN_ENABLE_FREE=1 \
+	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_HOLD_LOG=$(FLOW_LOGS)/6_2_eco_hold.log MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_setup_vt.tcl \
 	  > $(FLOW_LOGS)/6_3_eco_setup_vt.log 2>&1
 

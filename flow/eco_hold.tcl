@@ -1,4 +1,11 @@
 set results $::env(MFC_ECO_RESULTS)
+# A later pass starts from the result of the one before it.
+set start $results/6_1_clock_vt
+set result $results/6_2_hold
+if {[info exists ::env(MFC_HOLD_PASS)] && $::env(MFC_HOLD_PASS) ne ""} {
+  set start $::env(MFC_HOLD_START)
+  set result $::env(MFC_HOLD_RESULT)
+}
 
 # LIBRARIES
 source flow/libraries.tcl
@@ -6,19 +13,29 @@ define_corners ss ff
 mfc_read_libraries SS ss
 mfc_read_libraries FF ff
 
-# DESIGN AND CONSTRAINTS
-# Scan enable is left free, so that the shift paths into the scan inputs are
-# timed together with the functional ones.
-read_db $results/6_1_clock_vt.odb
+# DESIGN
+read_db $start.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# PARASITICS AND CONSTRAINTS
+# Scan enable is left free, so that the shift paths into the scan inputs are
+# timed together with the functional ones.
+# A design whose settings give MFC_ECO_PARASITICS_FIRST reads them before the
+# constraints, so that at_mean_arrival names the register that the hand-off
+# SDC names, and port paths are timed as in sign-off.
+set parasitics_first [expr {[info exists ::env(MFC_ECO_PARASITICS_FIRST)] && $::env(MFC_ECO_PARASITICS_FIRST) eq "1"}]
+if {$parasitics_first} {
+  read_spef -corner ss $start.spef
+  read_spef -corner ff $start.spef
+}
 read_sdc constraints/mfc_func.sdc
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-read_spef -corner ss $results/6_1_clock_vt.spef
-read_spef -corner ff $results/6_1_clock_vt.spef
+if {!$parasitics_first} {
+  read_spef -corner ss $start.spef
+  read_spef -corner ff $start.spef
+}
 
 proc worst {side corner} {
   set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -48,18 +65,34 @@ utl::info FLW 190 [format "Before the ECO: setup %.1f ps at SS, hold %.1f ps at 
 
 # INSERTION
 # Fillers make room for the new buffers and are placed again after the route.
+# A design whose settings give MFC_HOLD_ROUTE as changed routes only the
+# changed nets and holds every other wire as it is, so the incremental global
+# route is left out there.
+set route_mode all
+if {[info exists ::env(MFC_HOLD_ROUTE)] && $::env(MFC_HOLD_ROUTE) ne ""} {
+  set route_mode $::env(MFC_HOLD_ROUTE)
+}
+if {$route_mode ni {all changed}} {
+  utl::error FLW 193 "MFC_HOLD_ROUTE is $route_mode, not all or changed."
+}
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+if {$route_mode eq "all"} {
+  global_route -start_incremental
+}
 
 # A buffer goes between the endpoint and its net, next to the endpoint's
 # pin, and a second one between the first and the endpoint.
+set prefix hold_eco
+if {[info exists ::env(MFC_HOLD_PASS)] && $::env(MFC_HOLD_PASS) > 1} {
+  set prefix hold_eco_pass$::env(MFC_HOLD_PASS)
+}
 proc insert_delay {iterm master index} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master hold_eco_$index]
-  set output [odb::dbNet_create $block hold_eco_net_$index]
+  set buffer [odb::dbInst_create $block $master ${::prefix}_$index]
+  set output [odb::dbNet_create $block ${::prefix}_net_$index]
   $iterm disconnect
   $iterm connect $output
   [$buffer findITerm A] connect $net
@@ -112,6 +145,10 @@ utl::info FLW 191 [format "%d buffers inserted at %d endpoints, %d endpoints lef
 foreach item $skipped {
   utl::info FLW 192 "Left as it is: $item."
 }
+if {$route_mode eq "changed" && $inserted == 0} {
+  utl::info FLW 197 "No buffer inserted, so no database is written."
+  exit
+}
 
 # LEGALIZATION
 # Only the new buffers move, so every other cell keeps its routing.
@@ -126,24 +163,68 @@ foreach inst $old_insts {
     $inst setPlacementStatus PLACED
   }
 }
+if {$route_mode eq "changed"} {
+  source flow/eco_hold_sites.tcl
+  set buffers {}
+  for {set index 1} {$index <= $inserted} {incr index} {
+    lappend buffers [$block findInst ${prefix}_$index]
+  }
+  hold_place_clear $buffers $changed_nets
+
+  # The placer keeps the sites of its last run until it reads the database
+  # again, and the fillers would go to the buffers' old sites. A run with
+  # every other cell locked reads the new ones, and no buffer may move in it.
+  set sites {}
+  foreach inst $buffers {
+    lappend sites [$inst getLocation]
+  }
+  foreach inst $old_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $old_insts {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $buffers site $sites {
+    if {[$inst getLocation] ne $site} {
+      utl::error FLW 196 "[$inst getName] moved from $site to [$inst getLocation] in the second legalization."
+    }
+  }
+}
 
 # ROUTING
 # Every signal wire is routed again from the guides, those of the changed nets
 # from the incremental global route. A detailed route of the changed nets
 # alone stopped with DRT-1231 on a scan input whose net it had not touched.
+# In the changed mode the other nets are held as fixed wiring, which avoids
+# that stop, as in the release 1.1 ECO.
+set handle [open ${result}_changed_nets.txt w]
 foreach net $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  puts $handle [$net getName]
 }
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+close $handle
+if {$route_mode eq "changed"} {
+  source flow/eco_route.tcl
+  eco_route_nets $changed_nets $results
+} else {
+  foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $results/6_2_hold_drc.rpt
 }
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $results/6_2_hold_drc.rpt
 
 # FILL
 # As in the flow, the fillers follow the detailed route, so that they take
@@ -159,7 +240,7 @@ global_connect
 check_placement
 
 # FINAL VIEWS
-write_db $results/6_2_hold.odb.new
+write_db $result.odb.new
 source flow/final_views.tcl
-file rename -force $results/6_2_hold.odb.new $results/6_2_hold.odb
+file rename -force $result.odb.new $result.odb
 exit

@@ -6,18 +6,28 @@ define_corners ss ff
 mfc_read_libraries SS ss
 mfc_read_libraries FF ff
 
-# DESIGN AND CONSTRAINTS
+# DESIGN
 read_db $results/6_2_hold.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# PARASITICS AND CONSTRAINTS
+# A design whose settings give MFC_ECO_PARASITICS_FIRST reads them before the
+# constraints, so that at_mean_arrival names the register that the hand-off
+# SDC names, and port paths are timed as in sign-off.
+# Flavour swaps change no wire, so the extraction holds for the result too.
+set parasitics_first [expr {[info exists ::env(MFC_ECO_PARASITICS_FIRST)] && $::env(MFC_ECO_PARASITICS_FIRST) eq "1"}]
+if {$parasitics_first} {
+  read_spef -corner ss $results/6_2_hold.spef
+  read_spef -corner ff $results/6_2_hold.spef
+}
 read_sdc constraints/mfc_func.sdc
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# Flavour swaps change no wire, so the extraction holds for the result too.
-read_spef -corner ss $results/6_2_hold.spef
-read_spef -corner ff $results/6_2_hold.spef
+if {!$parasitics_first} {
+  read_spef -corner ss $results/6_2_hold.spef
+  read_spef -corner ff $results/6_2_hold.spef
+}
 
 proc worst {side corner} {
   set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -25,7 +35,7 @@ proc worst {side corner} {
 }
 
 # TARGET
-# The hold ECO routes every wire again, which moves setup at SS by a few
+# The hold ECO can route every wire again, which moves setup at SS by a few
 # picoseconds either way. The setup slack before it, from its log, is the
 # target here, and no swap may bring a path through the cell within 20 ps of
 # hold at FF.

@@ -16,3 +16,11 @@ export DIE_AREA = 0 0 192.240 190.080
 # M7 straps at half the pitch of mfc, since the logic draws more current per
 # area and the block's own drop must stay near that of mfc.
 export MFC_M7_PITCH = 10.8
+
+# HOLD ECO
+# The ECO routes only the nets that it changes, in up to three passes, and
+# keeps every other wire. Its sessions read the parasitics before the
+# constraints, so that the port budgets name the same register as the
+# hand-off SDC (R21).
+export MFC_HOLD_ROUTE = changed
+export MFC_ECO_PARASITICS_FIRST = 1

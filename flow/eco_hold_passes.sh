@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Hold ECO in passes that route only the changed nets: make RESULTS LOGS THREADS
+set -u
+results=$1
+logs=$2
+threads=$3
+
+# PASSES
+# A rerouted net can leave a sibling endpoint on the same driver a few
+# picoseconds under the target, so each pass times the extraction of the one
+# before it. A pass that inserts nothing writes nothing, and the last
+# database is the result.
+start=$results/6_1_clock_vt
+for pass in 1 2 3; do
+    result=$results/6_2_hold_pass$pass
+    log=$logs/6_2_eco_hold_pass$pass.log
+    if [ "$pass" -gt 1 ]; then
+        MFC_SPEF_DB=$start.odb MFC_SPEF_OUTPUT=$start.spef \
+            openroad -no_init -no_splash -threads "$threads" -exit flow/extract.tcl \
+            > "$logs/6_2_extract_pass$pass.log" 2>&1 || exit 1
+    fi
+    MFC_ECO_RESULTS=$results MFC_HOLD_PASS=$pass MFC_HOLD_START=$start MFC_HOLD_RESULT=$result \
+        openroad -no_init -no_splash -threads "$threads" -exit flow/eco_hold.tcl > "$log" 2>&1 || exit 1
+    grep -E 'FLW-019[01]' "$log"
+    if grep -q 'FLW-0197' "$log"; then
+        echo "pass $pass: no buffer inserted"
+        break
+    fi
+    if [ ! -s "$result.odb" ]; then
+        echo "pass $pass wrote no database"
+        exit 1
+    fi
+    openroad -python -no_init -no_splash -exit scripts/eco_wire_diff.py "$start.odb" "$result.odb" \
+        "${result}_changed_nets.txt" > "$logs/6_2_wire_diff_pass$pass.log" 2>&1
+    status=$?
+    tail -n 25 "$logs/6_2_wire_diff_pass$pass.log"
+    [ "$status" -eq 0 ] || exit 1
+    start=$result
+done
+if [ "$start" = "$results/6_1_clock_vt" ]; then
+    echo "the first pass inserted no buffer"
+fi
+cp "$logs/6_2_eco_hold_pass1.log" "$logs/6_2_eco_hold.log"
+cp "$start.odb" "$results/6_2_hold.odb"
