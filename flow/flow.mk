@@ -109,20 +109,26 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/3_3_place_gp.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # PLACEMENT CHECK
-# Constraints in each mode, then the macros and the supply, then the
-# floorplan and scan targets.
+# The macros and the supply, the constraints in each mode, then the floorplan
+# and scan targets. Each session only reads the placed database, so the
+# sessions share the lock on the work folder and run up to JOBS at once, the
+# longest first. Every session runs even when another fails.
 PLACE_CHECK_MODES := func flow shift
+PLACE_CHECK_SESSIONS := place-check-placement $(addprefix place-check-,$(PLACE_CHECK_MODES)) place-check-floorplan
+ORFS_READ := $(patsubst flock,flock --shared,$(ORFS))
 
-.PHONY: place-check
+.PHONY: place-check $(PLACE_CHECK_SESSIONS)
 place-check: place
-	failed=0; \
-	for mode in $(PLACE_CHECK_MODES); do \
-	  PLACE_CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/place_check_sdc.tcl \
-	    RUN_LOG_NAME_STEM=place_check_$$mode || failed=1; \
-	done; \
-	$(ORFS) run RUN_SCRIPT=flow/place_check.tcl RUN_LOG_NAME_STEM=place_check || failed=1; \
+	$(MAKE) --no-print-directory --keep-going --jobs=$(JOBS) --output-sync=target $(PLACE_CHECK_SESSIONS)
+
+place-check-placement:
+	$(ORFS_READ) run RUN_SCRIPT=flow/place_check.tcl RUN_LOG_NAME_STEM=place_check
+
+$(addprefix place-check-,$(PLACE_CHECK_MODES)): place-check-%:
+	PLACE_CHECK_MODE=$* $(ORFS_READ) run RUN_SCRIPT=flow/place_check_sdc.tcl RUN_LOG_NAME_STEM=place_check_$*
+
+place-check-floorplan:
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
 	  --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
-	  --config $(FLOW_CONFIG) || failed=1; \
-	exit $$failed
+	  --config $(FLOW_CONFIG)
