@@ -231,3 +231,15 @@ an estimate.
      - 0
      - 10,987
      - ``20_mfc6_grid_trial.rst``
+   * - R21
+     - ``c34b25f``
+     - CI with the derivative's steps on four pinned cores: 19 passed, 0 failed, 652 s against 771 s for
+       ``84a1c35`` under the same load; flow steps on one thread, ``mfc6`` line first, its placement checks
+       on every core
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_ci_time.rst``
