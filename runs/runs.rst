@@ -232,6 +232,16 @@ an estimate.
      - 10,987
      - ``20_mfc6_grid_trial.rst``
    * - R21
+     - ``296281f`` scripts on R20's database
+     - ``mfc6`` hold ECO that routes only the changed nets, two passes, trial without GDS or sign-off
+     - +51.4
+     - 0
+     - +13.7 after (flow, sign-off's reference register)
+     -
+     - 0
+     -
+     - ``21_mfc6_hold_eco.rst``
+   * - R22
      - ``c34b25f``
      - CI with the derivative's steps on four pinned cores: 19 passed, 0 failed, 652 s against 771 s for
        ``84a1c35`` under the same load; flow steps on one thread, ``mfc6`` line first, its placement checks
@@ -242,4 +252,4 @@ an estimate.
      -
      -
      -
-     - ``21_ci_time.rst``
+     - ``22_ci_time.rst``
