@@ -246,7 +246,7 @@ basis, with the released project as well.
        registers that reach both pairs, kept apart in synthesis and placed beside the pair. The RTL of
        ``mfc6`` freezes only after a placed and globally routed run of its sources has been read.
      - Run R17: placement and global route of ``mfc6`` at SS with the sign-off constraints, worst paths
-       before and after the cuts that it calls for
+       before and after the cuts that it calls for (+54.8 ps placed, +12.9 ps at global route, no RTL cut)
    * - D2
      - The flow sizes the core from the synthesised cell area on every build. Near 10,650 um\ :sup:`2` of
        cells, 30 um\ :sup:`2` more turns the core from 190.08 x 187.92 um to 187.92 x 190.08 um, and
@@ -256,7 +256,8 @@ basis, with the released project as well.
      - The outline is derived at the RTL freeze of ``mfc6`` and written into its flow settings as a fixed
        core and die. Only then does its die area join the locked limits as a goal.
      - ``scripts/check_floorplan.py`` on ``mfc6`` (utilisation within one point of 56% at the fixed
-       outline), then the die-area goal in the sign-off of ``mfc6``
+       outline, 55.99% in R18), then the die-area goal of 36,536 to 36,546 um\ :sup:`2` in the sign-off of
+       ``mfc6`` (run R23)
    * - D3
      - The integration notes of ``mfc`` leave the top 1.78% of the 3% drop of each rail. With the logic's
        power per unit area up by 7 to 25%, ``mfc6`` would drop 1.3 to 1.5%, and the rail 3.1 to 3.3% in a
@@ -264,7 +265,8 @@ basis, with the released project as well.
      - medium
      - The grid of ``mfc6`` is drawn to keep its own drop at or below 1.22%, with closer straps where
        needed. If it cannot, the integration notes of ``mfc6`` give the smaller share left to the top.
-     - Static IR drop in the sign-off of ``mfc6`` (run R18), and the top's share in the integration notes
+     - Static IR drop in the sign-off of ``mfc6``: 1.23% on the grid of ``mfc`` (run R18), 0.86% with the
+       M7 straps at half the pitch (run R20), and the top's share in the integration notes
    * - D4
      - With ``mfc6`` signed off only by its own make target, a change to a shared script (flow settings,
        grid, macro placement, hold ECO) can pass ``make signoff`` while it breaks ``mfc6``, and no single
@@ -272,7 +274,47 @@ basis, with the released project as well.
      - low
      - ``make signoff`` rebuilds and signs off release 1.0, the release 1.1 ECO and ``mfc6`` one after
        another, and never runs two detailed routes at once.
-     - One ``make signoff`` from a clean clone for release 2.0
+     - One ``make signoff`` from a clean clone for release 2.0 (the release run; R23 ran its parts in a
+       clean clone as a candidate)
+
+Closure of release 2.0 added four items, each with its failing case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D5
+     - Hold at FF inside ``mfc6`` was +8.9 ps (R20) against +12.6 ps in ``mfc``, and flat timing at the top
+       can read 4 to 6 ps worse. The hold ECO routed every wire again, and it timed port paths against
+       a register chosen on unloaded wires, 7.3 ps later than the one that sign-off chooses.
+     - medium
+     - The ECO of ``mfc6`` routes only the changed nets, in up to three passes, and reads the parasitics
+       before the constraints (``MFC_HOLD_ROUTE``, ``MFC_ECO_PARASITICS_FIRST``). Release 1.0 keeps its
+       ECO.
+     - Run R21 (trial on R20's database), wire check of each pass, hold and setup in the sign-off of
+       ``mfc6`` (run R23)
+   * - D6
+     - The mutant draw ``--seed 2`` left a tie-mask bit of lane 0 alive in ``mfc6`` and two tie-detection
+       mutants in ``mfc`` and release 1.1, since no vector put ``a`` just off a halfway point.
+     - low
+     - ``test=halfway_a`` in the bench of all three: ``a`` just above and below a halfway point and on an
+       odd integer, at every shift from 11 to 26 in every lane.
+     - Mutant draws with and without ``--seed 2`` on all three configurations (verification notes)
+   * - D7
+     - The DRC deck of the sign-off command ran on 80 of 400 windows of ``mfc6``, one draw.
+     - low
+     - Three further draws (``--seed 1`` to ``3``) on the release GDS, as for release 1.0.
+     - DRC draws on the release GDS of ``mfc6``
+   * - D8
+     - CI took 1,363 s on four cores (R19), 3 minutes over the aim of 20.
+     - low
+     - See run R22.
+     - Run R22, CI on four pinned cores
 
 Lesser observations of the release 2.0 review:
 

@@ -283,7 +283,8 @@ another 30 um\ :sup:`2` of cells can swap the width and height of the core, and 
 die by about 84 um\ :sup:`2`, so a die-area goal would fail after any change of the netlist. The outline of
 ``mfc6`` is therefore fixed in its flow settings, and later netlist changes move the utilization and
 never the outline. The floorplan check holds the utilization within one point of 56%, so that on this
-core the cells may lie between about 9,863 and 10,561 um\ :sup:`2` after the scan swap.
+core the cells may lie between about 9,863 and 10,561 um\ :sup:`2` after the scan swap. With the outline
+fixed, the locked limits of ``mfc6`` carry its die area as a goal, 36,536 to 36,546 um\ :sup:`2`.
 
 Floorplan and clock
 ~~~~~~~~~~~~~~~~~~~
@@ -324,6 +325,10 @@ Hold. The macro inputs driven from flip-flops (address, enables and new-row bits
 since the new rows of the south pair carry three lanes (120 bits against 40) and those of the first pass
 six costs (64 bits against 48). Each needs delay cells for the macros' 50 ps of hold. Hold buffers were
 4.8% of cell area in R15, against the limit of 8%.
+Inside ``mfc6`` hold at FF should reach the +12.6 ps of ``mfc``, since flat timing at the top can read 4
+to 6 ps worse. The hold ECO of ``mfc6`` therefore routes only the nets that it changes, in up to three
+passes, and measures the clock arrivals for its port budgets on the extracted wires, as sign-off does
+(R21).
 
 IR drop. At four lanes the block drew about 70 mW on the workload, 36.6 mW of it in the macros (R6), and
 dropped 1.22% per rail. The logic's power scales with its cells, about 1.4 times, which gives about 84 mW

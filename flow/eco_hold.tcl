@@ -23,8 +23,8 @@ set ::clock_tree_built 1
 # Scan enable is left free, so that the shift paths into the scan inputs are
 # timed together with the functional ones.
 # A design whose settings give MFC_ECO_PARASITICS_FIRST reads them before the
-# constraints, so that at_mean_arrival names the register that the hand-off
-# SDC names, and port paths are timed as in sign-off.
+# constraints, so that at_mean_arrival measures the clock arrivals on the
+# extracted wires, as sign-off does, and port paths are timed as there.
 set parasitics_first [expr {[info exists ::env(MFC_ECO_PARASITICS_FIRST)] && $::env(MFC_ECO_PARASITICS_FIRST) eq "1"}]
 if {$parasitics_first} {
   read_spef -corner ss $start.spef
@@ -210,6 +210,7 @@ close $handle
 if {$route_mode eq "changed"} {
   source flow/eco_route.tcl
   eco_route_nets $changed_nets $results
+  hold_route_repair $changed_nets $results
 } else {
   foreach net $changed_nets {
     set wire [$net getWire]

@@ -199,3 +199,83 @@ proc hold_place_clear {buffers changed_nets {clearance_um 0.018} {reach_um 16.0}
   utl::info FLW 194 [format "%d of %d hold buffers moved clear of held M2 wires, by %.2f um at most." \
     $moved [llength $buffers] $longest]
 }
+
+# ROUTE REPAIR
+# The router reads the held wires as special wiring and misses the end-of-line
+# rules of their ends, so a changed net can end too close to one (R23). The
+# router's own checker reads every wire as a net's and finds such a pair.
+# Each changed net in a pair with another net is routed again with the
+# marker's area blocked on its layer, and the check runs again.
+proc hold_drc_pairs {changed report} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  file delete -force $report
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report
+  if {![file exists $report]} {
+    utl::error FLW 198 "The route check wrote no report $report."
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pairs {}
+  foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set nets {}
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend nets [string map {\\ {}} [string range $source 4 end]]
+      }
+    }
+    set ours {}
+    foreach net $nets {
+      if {[dict exists $changed $net]} {
+        lappend ours $net
+      }
+    }
+    if {[llength $ours] && [llength [lsort -unique $nets]] > 1} {
+      lappend pairs [list $type $ours $nets $x1 $y1 $x2 $y2 $layer]
+    }
+  }
+  return $pairs
+}
+
+proc hold_route_repair {changed_nets results} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed [dict create]
+  foreach net $changed_nets {
+    dict set changed [string map {\\ {}} [$net getName]] $net
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set pairs [hold_drc_pairs $changed $results/hold_route_check.rpt]
+    utl::info FLW 250 "Route check $round: [llength $pairs] markers between a changed net and another net."
+    if {![llength $pairs]} {
+      return
+    }
+    set nets {}
+    set blockages {}
+    foreach pair $pairs {
+      lassign $pair type ours all x1 y1 x2 y2 layer
+      utl::info FLW 251 "$type on $layer at ($x1, $y1): [join $all {, }]."
+      foreach name $ours {
+        set net [dict get $changed $name]
+        if {[lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+      set margin 0.036
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {int(round(($x1 - $margin) * $dbu))}] [expr {int(round(($y1 - $margin) * $dbu))}] \
+        [expr {int(round(($x2 + $margin) * $dbu))}] [expr {int(round(($y2 + $margin) * $dbu))}]]
+    }
+    eco_route_nets $nets $results
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+  }
+  set pairs [hold_drc_pairs $changed $results/hold_route_check.rpt]
+  if {[llength $pairs]} {
+    utl::error FLW 252 "[llength $pairs] markers between changed nets and other nets after three repairs."
+  }
+}

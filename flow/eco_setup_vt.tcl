@@ -14,8 +14,8 @@ set ::clock_tree_built 1
 
 # PARASITICS AND CONSTRAINTS
 # A design whose settings give MFC_ECO_PARASITICS_FIRST reads them before the
-# constraints, so that at_mean_arrival names the register that the hand-off
-# SDC names, and port paths are timed as in sign-off.
+# constraints, so that at_mean_arrival measures the clock arrivals on the
+# extracted wires, as sign-off does, and port paths are timed as there.
 # Flavour swaps change no wire, so the extraction holds for the result too.
 set parasitics_first [expr {[info exists ::env(MFC_ECO_PARASITICS_FIRST)] && $::env(MFC_ECO_PARASITICS_FIRST) eq "1"}]
 if {$parasitics_first} {

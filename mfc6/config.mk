@@ -20,7 +20,7 @@ export MFC_M7_PITCH = 10.8
 # HOLD ECO
 # The ECO routes only the nets that it changes, in up to three passes, and
 # keeps every other wire. Its sessions read the parasitics before the
-# constraints, so that the port budgets name the same register as the
-# hand-off SDC (R21).
+# constraints, so that the port budgets count from a register chosen on the
+# extracted wires, as in sign-off (R21).
 export MFC_HOLD_ROUTE = changed
 export MFC_ECO_PARASITICS_FIRST = 1

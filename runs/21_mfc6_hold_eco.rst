@@ -16,11 +16,11 @@ timing after R20's ECO read +11.3 ps at FF, so the reroute alone took 3.7 ps fro
 The flow's timing and the sign-off's also disagreed by 2.4 ps. R20's worst sign-off path runs from
 ``out_ready`` to ``u_control/ready_copy[3]``, and its input budget is set with ``at_mean_arrival``, which
 names a register whose clock arrival is nearest the mean. The ECO read the constraints before the
-parasitics, so it chose that register on unloaded wires, and the hand-off SDC, read after them, chose
-another one::
+parasitics, so it measured the arrivals on unloaded wires, while the sign-off session at FF, which reads
+the parasitics first, chose another register::
 
     ECO session      gen_lane[2].u_lane/leaving_cost[0][10]$_DFFE_PP_/CLK   arrival 182.4 ps at FF
-    hand-off SDC     gen_lane[5].u_lane/column_product_sum_s4[3]$_DFF_P_/CLK  arrival 175.1 ps at FF
+    sign-off, FF     gen_lane[5].u_lane/column_product_sum_s4[3]$_DFF_P_/CLK  arrival 175.1 ps at FF
     R20, same path   flow +16.2 ps, sign-off +8.9 ps
 
 So the ECO took every port path to be 7.3 ps safer than sign-off does, and left it alone.
@@ -31,7 +31,7 @@ Fix
 Two settings of ``mfc6/config.mk`` select the new behaviour, and release 1.0 runs the ECO as before.
 
 - ``MFC_ECO_PARASITICS_FIRST = 1`` reads the extraction before the constraints in the hold and setup ECO
-  sessions, so that the budgets name the hand-off SDC's register.
+  sessions, so that ``at_mean_arrival`` measures the arrivals on the extracted wires, as sign-off does.
 - ``MFC_HOLD_ROUTE = changed`` routes only the nets that the ECO changed, with every other net held as fixed
   wiring, as ``flow/eco_route.tcl`` does for the 1.1 ECO. ``flow/eco_hold_passes.sh`` runs the ECO up to
   three times, each pass on the extraction of the one before, and ``scripts/eco_wire_diff.py`` fails the

@@ -236,7 +236,7 @@ an estimate.
      - ``mfc6`` hold ECO that routes only the changed nets, two passes, trial without GDS or sign-off
      - +51.4
      - 0
-     - +13.7 after (flow, sign-off's reference register)
+     - +13.7 after (flow, arrivals on extracted wires)
      -
      - 0
      -
@@ -253,3 +253,14 @@ an estimate.
      -
      -
      - ``22_ci_time.rst``
+   * - R23
+     - ``296281f``
+     - ``mfc6`` from a clean clone, synthesis to sign-off; ``SIGNOFF FAIL`` on ``routing`` (one pair on M4
+       after the hold ECO), every own check passes
+     - +51.4
+     - 0
+     - +14.7 (after the ECO, sign-off)
+     - 0
+     - 4 in sign-off's route check
+     - 10,988
+     - ``23_mfc6_candidate.rst``

@@ -7,6 +7,10 @@ cost. It is hardened as one block on ASAP7 at 1.0 GHz with six fakeram7_64x256 l
 candidate lanes (`LANES` = 4, set at trial synthesis), and handed to the top level as routed GDS, LEF,
 SS/FF Liberty, netlist, SPEF and SDC.
 
+Status: releases 1.0 (commit `404fd5b`, R12) and 1.1 (commit `10b2b71`, R15) are signed off. The six-lane
+derivative `mfc6` (release 2.0) is not signed off at this commit: its candidate build R23 failed the
+`routing` check of `signoff`.
+
 ![mfc after routing](runs/layout_final.png)
 
 Macros (dark) sit on the north and south core edges, the second-pass pairs face a shared channel (yellow),
@@ -45,6 +49,16 @@ Closed so far:
   every own check passing. The table below is R20's, the state of the committed settings.
 - `make signoff` signs off release 1.0, the 1.1 ECO and `mfc6` in turn, and CI runs the derivative's
   function, coverage, reset, placement and early checks.
+- The locked limits of `mfc6` carry the die-area goal of the fixed outline, 36,536 to 36,546 um2.
+- The hold ECO of `mfc6` routes only the nets that it changes, in up to three passes, and measures the clock
+  arrivals of its port budgets on the extracted wires as sign-off does (`MFC_HOLD_ROUTE`,
+  `MFC_ECO_PARASITICS_FIRST` in `mfc6/config.mk`). Release 1.0's hold and setup stages give byte-identical
+  databases to R15's with these scripts. R21 ([runs/21_mfc6_hold_eco.rst](runs/21_mfc6_hold_eco.rst)) and
+  R23 ([runs/23_mfc6_candidate.rst](runs/23_mfc6_candidate.rst)).
+- `test=halfway_a` kills the tie-detection survivors of the `--seed 2` draws of all three configurations
+  (verification notes, section Mutants).
+- CI passes 19 of 19 in 652 s on four pinned cores (R22, [runs/22_ci_time.rst](runs/22_ci_time.rst)); at
+  commit `9e8b606` it took 784 s beside a flow on the other eleven cores.
 
 | target | requirement | `mfc6`, run R20 |
 |---|---|---|
@@ -62,14 +76,14 @@ Closed so far:
 
 Open for `mfc6`:
 
-- Hold at FF is +8.9 ps inside the block, against +12.6 ps in `mfc`, so flat timing at the top has less
-  room (the integration notes give the margins).
-- R20 ran from a scratch copy with the pitch edited into `flow/pdn.tcl`. The committed settings write a
-  byte-identical grid database, but the committed sources have not been built from a clean checkout.
-- No `signoff run --release`, and one DRC draw (80 of 400 windows).
-- CI with the derivative's steps passes in 1,363 s on four cores, 23 minutes against the aim of 20 (R19,
-  [runs/19_ci_time_mfc6.rst](runs/19_ci_time_mfc6.rst)); no check was dropped to shorten it.
-
+- R23, the first build of the committed sources from a clean clone (commit `296281f`), gave hold +14.7 ps
+  at FF and setup +51.4 ps at SS in sign-off and passed the die-area goal and every own check, but
+  SIGNOFF FAIL on `routing`: one changed net of the hold ECO ends within the end-of-line rules of a held
+  net on M4. The repair step that followed (`hold_route_repair`) has not been built end to end, so
+  `mfc6` is not signed off at the current commit. The table above is still R20's.
+- The release run (one `make signoff` of all three builds from a fresh clone), `signoff run --release` on
+  all three configurations, `make check-views` on both view sets and the three further DRC draws on the
+  release GDS of `mfc6` have not been run.
 ## Release 1.1
 
 Release 1.1 adds bit 20 of the result word, `saturated`: 1 when the winning score sits at the upper limit
