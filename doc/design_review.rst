@@ -257,7 +257,7 @@ basis, with the released project as well.
        core and die. Only then does its die area join the locked limits as a goal.
      - ``scripts/check_floorplan.py`` on ``mfc6`` (utilisation within one point of 56% at the fixed
        outline, 55.99% in R18), then the die-area goal of 36,536 to 36,546 um\ :sup:`2` in the sign-off of
-       ``mfc6`` (run R23)
+       ``mfc6``, which passed in run R23
    * - D3
      - The integration notes of ``mfc`` leave the top 1.78% of the 3% drop of each rail. With the logic's
        power per unit area up by 7 to 25%, ``mfc6`` would drop 1.3 to 1.5%, and the rail 3.1 to 3.3% in a
@@ -274,8 +274,8 @@ basis, with the released project as well.
      - low
      - ``make signoff`` rebuilds and signs off release 1.0, the release 1.1 ECO and ``mfc6`` one after
        another, and never runs two detailed routes at once.
-     - One ``make signoff`` from a clean clone for release 2.0 (the release run; R23 ran its parts in a
-       clean clone as a candidate)
+     - One ``make signoff`` from a clean clone for release 2.0, not yet run (R23 built ``mfc6`` alone in a
+       clean clone)
 
 Closure of release 2.0 added four items, each with its failing case:
 
@@ -297,7 +297,8 @@ Closure of release 2.0 added four items, each with its failing case:
        before the constraints (``MFC_HOLD_ROUTE``, ``MFC_ECO_PARASITICS_FIRST``). Release 1.0 keeps its
        ECO.
      - Run R21 (trial on R20's database), wire check of each pass, hold and setup in the sign-off of
-       ``mfc6`` (run R23)
+       ``mfc6``: +14.7 ps and +51.4 ps in run R23, whose ``routing`` check failed on one pair of wires
+       that the ECO left; the repair of such pairs is not yet built end to end
    * - D6
      - The mutant draw ``--seed 2`` left a tie-mask bit of lane 0 alive in ``mfc6`` and two tie-detection
        mutants in ``mfc`` and release 1.1, since no vector put ``a`` just off a halfway point.
@@ -309,7 +310,7 @@ Closure of release 2.0 added four items, each with its failing case:
      - The DRC deck of the sign-off command ran on 80 of 400 windows of ``mfc6``, one draw.
      - low
      - Three further draws (``--seed 1`` to ``3``) on the release GDS, as for release 1.0.
-     - DRC draws on the release GDS of ``mfc6``
+     - DRC draws on the release GDS of ``mfc6``, not yet run
    * - D8
      - CI took 1,363 s on four cores (R19), 3 minutes over the aim of 20.
      - low
