@@ -298,7 +298,7 @@ Closure of release 2.0 added four items, each with its failing case:
        ECO.
      - Run R21 (trial on R20's database), wire check of each pass, hold and setup in the sign-off of
        ``mfc6``: +14.7 ps and +51.4 ps in run R23, whose ``routing`` check failed on one pair of wires
-       that the ECO left; the repair of such pairs is not yet built end to end
+       that the ECO left; the repair of such pairs is open
    * - D6
      - The mutant draw ``--seed 2`` left a tie-mask bit of lane 0 alive in ``mfc6`` and two tie-detection
        mutants in ``mfc`` and release 1.1, since no vector put ``a`` just off a halfway point.

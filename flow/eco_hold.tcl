@@ -210,7 +210,6 @@ close $handle
 if {$route_mode eq "changed"} {
   source flow/eco_route.tcl
   eco_route_nets $changed_nets $results
-  hold_route_repair $changed_nets $results
 } else {
   foreach net $changed_nets {
     set wire [$net getWire]

@@ -51,10 +51,12 @@ does not apply those rules to their ends, so it reported 0 violations. The route
 (``drt::check_drc`` over the die) finds the same pair, and one corner-spacing pair on M2 between
 ``hold_eco_net_45`` and ``gen_lane[2].u_lane/_00614_`` that sign-off does not report.
 
-Fix, not yet built end to end: after each pass the ECO runs that checker and routes every changed net of a
-pair again with the marker's area blocked on its layer, up to three times, and fails if a pair remains
-(``hold_route_repair`` in ``flow/eco_hold_sites.tcl``). It was run once on R23's database after the three
-passes; its result is given below if it ended.
+A first repair was tried on R23's database after the three passes. After the route it ran the router's
+checker, routed every changed net of such a pair again with the marker's area blocked on its layer, and
+checked again. It found the pairs above, but the route of the three nets stalled at 168 violations, and
+the trial was stopped. The blockage overlaps the held net's own wire, which the router then reads as a
+short that it cannot remove. The step was taken out of the flow again, so the committed flow repeats
+R23. The repair of such pairs is open.
 
 Release 1.0 is unchanged
 ------------------------

@@ -79,8 +79,9 @@ Open for `mfc6`:
 - R23, the first build of the committed sources from a clean clone (commit `296281f`), gave hold +14.7 ps
   at FF and setup +51.4 ps at SS in sign-off and passed the die-area goal and every own check, but
   SIGNOFF FAIL on `routing`: one changed net of the hold ECO ends within the end-of-line rules of a held
-  net on M4. The repair step that followed (`hold_route_repair`) has not been built end to end, so
-  `mfc6` is not signed off at the current commit. The table above is still R20's.
+  net on M4, which the router did not see because it reads held nets as special wiring. A repair by
+  blockages stalled on R23's database and was taken out, so `mfc6` is not signed off at the current
+  commit. The table above is still R20's.
 - The release run (one `make signoff` of all three builds from a fresh clone), `signoff run --release` on
   all three configurations, `make check-views` on both view sets and the three further DRC draws on the
   release GDS of `mfc6` have not been run.
