@@ -1,7 +1,7 @@
 # ROUTE STAGE INPUTS
 ROUTE_INPUTS :=
 FINAL_INPUTS := flow/final_report_pre.tcl flow/libraries.tcl flow/eco_clock_vt.tcl flow/final_views.tcl
-HOLD_INPUTS := flow/extract.tcl flow/eco_hold.tcl flow/eco_hold_sites.tcl flow/eco_hold_passes.sh flow/eco_route.tcl \
+HOLD_INPUTS := flow/extract.tcl flow/eco_hold.tcl flow/eco_hold_sites.tcl flow/eco_hold_passes.sh flow/eco_route.tcl flow/eco_route_repair.tcl \
 	scripts/eco_wire_diff.py
 SETUP_INPUTS := flow/extract.tcl flow/eco_setup_vt.tcl
 

@@ -30,6 +30,34 @@ for pass in 1 2 3; do
         echo "pass $pass wrote no database"
         exit 1
     fi
+    # ROUTE REPAIR
+    # The router's checker looks for markers between a changed net and a held
+    # one, whose end-of-line rules the route did not see, and the changed nets
+    # of those are routed again with keep-outs (flow/eco_route_repair.tcl).
+    # Each check and each route is a session of its own. Markers left after
+    # three routes stop the stage.
+    keepouts=""
+    for round in 1 2 3 4; do
+        list=${result}_route_check_$round.txt
+        MFC_ECO_RESULTS=$results MFC_REPAIR_STEP=check MFC_REPAIR_RESULT=$result MFC_REPAIR_LIST=$list \
+            openroad -no_init -no_splash -threads "$threads" -exit flow/eco_route_repair.tcl \
+            > "$logs/6_2_route_check_pass${pass}_$round.log" 2>&1 || exit 1
+        grep -E 'FLW-02(50|51)' "$logs/6_2_route_check_pass${pass}_$round.log"
+        grep -q 'FLW-0250' "$logs/6_2_route_check_pass${pass}_$round.log" || exit 1
+        if ! grep -q '^net ' "$list"; then
+            break
+        fi
+        if [ "$round" -eq 4 ]; then
+            echo "pass $pass: markers left after three route repairs"
+            exit 1
+        fi
+        keepouts="$keepouts $list"
+        MFC_ECO_RESULTS=$results MFC_REPAIR_STEP=route MFC_REPAIR_RESULT=$result MFC_REPAIR_LIST=$list \
+            MFC_REPAIR_KEEPOUTS="$keepouts" \
+            openroad -no_init -no_splash -threads "$threads" -exit flow/eco_route_repair.tcl \
+            > "$logs/6_2_route_repair_pass${pass}_$round.log" 2>&1 || exit 1
+        grep -E 'FLW-024[01]' "$logs/6_2_route_repair_pass${pass}_$round.log"
+    done
     openroad -python -no_init -no_splash -exit scripts/eco_wire_diff.py "$start.odb" "$result.odb" \
         "${result}_changed_nets.txt" > "$logs/6_2_wire_diff_pass$pass.log" 2>&1
     status=$?

@@ -199,3 +199,174 @@ proc hold_place_clear {buffers changed_nets {clearance_um 0.018} {reach_um 16.0}
   utl::info FLW 194 [format "%d of %d hold buffers moved clear of held M2 wires, by %.2f um at most." \
     $moved [llength $buffers] $longest]
 }
+
+# ROUTE REPAIR
+# The router reads the held nets as special wiring and applies no end-of-line
+# rule to their ends, so a changed net can end too close to the end of a held
+# wire and the router reports it clean (R23: hold_eco_net_12 against net5218
+# on M4, found by sign-off). The router's own checker reads every wire as a
+# net's and finds such a pair. It runs in a session of its own
+# (flow/eco_route_repair.tcl): a detailed route in the session of a check
+# reads the check's design, in which every net is routable, and on R23's
+# database it took 30 GB and stalled at 168 violations. The changed net of
+# each pair is routed again in a further session, and for that route the held net gets one more fixed shape: the box that
+# spans its own shapes near the marker and the marker itself. The router then
+# keeps its usual spacing from the box, which is further from the held wire's
+# end than its end-of-line rules ask. The held net's wiring is not changed: the
+# box lives only in the special copy of that route.
+
+# Boxes {layer xmin ymin xmax ymax} of a net's routed shapes on one layer
+# that overlap a region, clipped to it.
+proc hold_net_layer_shapes {net layer rx1 ry1 rx2 ry2} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set found {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
+              lappend found [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq $layer} {
+          lappend found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $found {
+          lassign $box x1 y1 x2 y2
+          if {$x2 < $rx1 || $x1 > $rx2 || $y2 < $ry1 || $y1 > $ry2} {
+            continue
+          }
+          lappend boxes [list [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}] \
+            [expr {min($x2, $rx2)}] [expr {min($y2, $ry2)}]]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set x1 [$sbox xMin]; set y1 [$sbox yMin]; set x2 [$sbox xMax]; set y2 [$sbox yMax]
+      if {$x2 < $rx1 || $x1 > $rx2 || $y2 < $ry1 || $y1 > $ry2} {
+        continue
+      }
+      lappend boxes [list [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}] \
+        [expr {min($x2, $rx2)}] [expr {min($y2, $ry2)}]]
+    }
+  }
+  return $boxes
+}
+
+# Markers of the router's checker over the die between a changed net and
+# another net: {type changed_names all_names x1 y1 x2 y2 layer}, in microns.
+# A report that is missing, or a marker line that does not parse, stops the
+# stage.
+proc hold_drc_pairs {changed report} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  file delete -force $report
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report
+  if {![file exists $report]} {
+    utl::error FLW 198 "The route check wrote no report $report."
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+  set count [regexp -all {violation type:} $text]
+  if {[llength $markers] != 8 * $count} {
+    utl::error FLW 199 "The route check report $report has [expr {[llength $markers] / 8}] parsed markers of $count."
+  }
+  set pairs {}
+  foreach {match type sources x1 y1 x2 y2 layer} $markers {
+    # Net names keep their escapes, as the database spells them, so the
+    # sources are split at white space and not read as a Tcl list.
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    set nets [lsort -unique $nets]
+    set ours {}
+    foreach net $nets {
+      if {[dict exists $changed $net]} {
+        lappend ours $net
+      }
+    }
+    if {[llength $ours] && [llength $nets] > 1} {
+      lappend pairs [list $type $ours $nets $x1 $y1 $x2 $y2 $layer]
+    }
+  }
+  utl::info FLW 253 "Route check: $count markers over the die, [llength $pairs] between a changed net and another net."
+  return $pairs
+}
+
+# Keep-outs for the pairs of one check: {held_net layer xmin ymin xmax ymax}
+# in DBU, each the box over the held net's own shapes near the marker and
+# the marker itself.
+proc hold_pair_keepouts {changed pairs} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Reach of the search for the held net's shapes around a marker.
+  set reach [expr {int(round(0.1 * $dbu))}]
+  set keepouts {}
+  foreach pair $pairs {
+    lassign $pair type ours all x1 y1 x2 y2 layer
+    utl::info FLW 251 "$type on $layer at ($x1, $y1) - ($x2, $y2): [join $all {, }]."
+    set mx1 [expr {int(round($x1 * $dbu))}]
+    set my1 [expr {int(round($y1 * $dbu))}]
+    set mx2 [expr {int(round($x2 * $dbu))}]
+    set my2 [expr {int(round($y2 * $dbu))}]
+    foreach name $all {
+      if {[dict exists $changed $name]} {
+        continue
+      }
+      set other [$block findNet $name]
+      if {$other eq "NULL"} {
+        utl::error FLW 254 "The route check names a net $name that the block does not have."
+      }
+      set kx1 $mx1; set ky1 $my1; set kx2 $mx2; set ky2 $my2
+      foreach box [hold_net_layer_shapes $other $layer \
+          [expr {$mx1 - $reach}] [expr {$my1 - $reach}] [expr {$mx2 + $reach}] [expr {$my2 + $reach}]] {
+        lassign $box bx1 by1 bx2 by2
+        set kx1 [expr {min($kx1, $bx1)}]
+        set ky1 [expr {min($ky1, $by1)}]
+        set kx2 [expr {max($kx2, $bx2)}]
+        set ky2 [expr {max($ky2, $by2)}]
+      }
+      # A marker may be a line; the keep-out is at least a wire's width.
+      set width [[[[ord::get_db] getTech] findLayer $layer] getWidth]
+      if {$kx2 - $kx1 < $width} {
+        set kx1 [expr {($kx1 + $kx2 - $width) / 2}]
+        set kx2 [expr {$kx1 + $width}]
+      }
+      if {$ky2 - $ky1 < $width} {
+        set ky1 [expr {($ky1 + $ky2 - $width) / 2}]
+        set ky2 [expr {$ky1 + $width}]
+      }
+      set keepout [list $name $layer $kx1 $ky1 $kx2 $ky2]
+      if {[lsearch -exact $keepouts $keepout] < 0} {
+        lappend keepouts $keepout
+        utl::info FLW 255 "Keep-out of $name on $layer: ($kx1, $ky1) - ($kx2, $ky2)."
+      }
+    }
+  }
+  return $keepouts
+}

@@ -28,9 +28,14 @@ proc eco_hold_net {net} {
     }
   }
   $net setSpecial
+  return $swire
 }
 
-proc eco_route_nets {nets results} {
+# KEEPOUTS maps a net's name to boxes {layer xmin ymin xmax ymax} (DBU) that
+# the router reads as further fixed shapes of that net during this route
+# only; the net's own wiring is not changed. The route repair of the hold ECO
+# uses them (flow/eco_hold_sites.tcl); without them the route is as before.
+proc eco_route_nets {nets results {keepouts {}}} {
   set block [ord::get_db_block]
   set changed [dict create]
   foreach net $nets {
@@ -46,6 +51,8 @@ proc eco_route_nets {nets results} {
   # The router writes its result over the wiring of every net, so a held
   # net's own wire is detached until the route is done.
   set held {}
+  set extra {}
+  set tech [[ord::get_db] getTech]
   foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]]} {
       continue
@@ -53,9 +60,20 @@ proc eco_route_nets {nets results} {
     $net clearGuides
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
-      eco_hold_net $net
+      set swire [eco_hold_net $net]
       $wire detach
       lappend held [list $net $wire]
+    } elseif {[dict exists $keepouts [$net getName]]} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      lappend extra $swire
+    } else {
+      continue
+    }
+    if {[dict exists $keepouts [$net getName]]} {
+      foreach box [dict get $keepouts [$net getName]] {
+        lassign $box layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+      }
     }
   }
   utl::info FLW 240 "[dict size $changed] changed nets to route, [llength $held] nets held."
@@ -84,6 +102,9 @@ proc eco_route_nets {nets results} {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $results/eco_route_drc.rpt
   set violations [detailed_route_num_drvs]
 
+  foreach swire $extra {
+    odb::dbSWire_destroy $swire
+  }
   foreach item $held {
     lassign $item net wire
     $net destroySWires
