@@ -264,3 +264,14 @@ an estimate.
      - 4 in sign-off's route check
      - 10,988
      - ``23_mfc6_candidate.rst``
+   * - R24
+     - ``19cfe4a``
+     - route check and repair of the ``mfc6`` hold ECO, on R23's first-pass database: 5 markers with a
+       changed net, 3 nets routed again, then 0; other nets' wires unchanged
+     -
+     -
+     -
+     -
+     - 0 between a changed net and another net (router's checker)
+     -
+     - ``24_mfc6_route_repair.rst``
