@@ -328,7 +328,10 @@ six costs (64 bits against 48). Each needs delay cells for the macros' 50 ps of 
 Inside ``mfc6`` hold at FF should reach the +12.6 ps of ``mfc``, since flat timing at the top can read 4
 to 6 ps worse. The hold ECO of ``mfc6`` therefore routes only the nets that it changes, in up to three
 passes, and measures the clock arrivals for its port budgets on the extracted wires, as sign-off does
-(R21).
+(R21). The router reads the held nets as special wiring and does not see the end-of-line rules of their
+ends (R23), so after each pass the router's checker looks for markers between a changed net and another
+net, and their changed nets are routed again with a keep-out beside the held wire's end, each step in a
+session of its own (R24).
 
 IR drop. At four lanes the block drew about 70 mW on the workload, 36.6 mW of it in the macros (R6), and
 dropped 1.22% per rail. The logic's power scales with its cells, about 1.4 times, which gives about 84 mW
