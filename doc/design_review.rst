@@ -246,7 +246,8 @@ basis, with the released project as well.
        registers that reach both pairs, kept apart in synthesis and placed beside the pair. The RTL of
        ``mfc6`` freezes only after a placed and globally routed run of its sources has been read.
      - Run R17: placement and global route of ``mfc6`` at SS with the sign-off constraints, worst paths
-       before and after the cuts that it calls for (+54.8 ps placed, +12.9 ps at global route, no RTL cut)
+       before and after the cuts that it calls for (+54.8 ps placed, +12.9 ps at global route, no RTL cut);
+       routed setup at SS +51.4 ps in the release run R25
    * - D2
      - The flow sizes the core from the synthesised cell area on every build. Near 10,650 um\ :sup:`2` of
        cells, 30 um\ :sup:`2` more turns the core from 190.08 x 187.92 um to 187.92 x 190.08 um, and
@@ -257,7 +258,7 @@ basis, with the released project as well.
        core and die. Only then does its die area join the locked limits as a goal.
      - ``scripts/check_floorplan.py`` on ``mfc6`` (utilisation within one point of 56% at the fixed
        outline, 55.99% in R18), then the die-area goal of 36,536 to 36,546 um\ :sup:`2` in the sign-off of
-       ``mfc6``, which passed in run R23
+       ``mfc6``, which passed in runs R23 and R25
    * - D3
      - The integration notes of ``mfc`` leave the top 1.78% of the 3% drop of each rail. With the logic's
        power per unit area up by 7 to 25%, ``mfc6`` would drop 1.3 to 1.5%, and the rail 3.1 to 3.3% in a
@@ -266,7 +267,8 @@ basis, with the released project as well.
      - The grid of ``mfc6`` is drawn to keep its own drop at or below 1.22%, with closer straps where
        needed. If it cannot, the integration notes of ``mfc6`` give the smaller share left to the top.
      - Static IR drop in the sign-off of ``mfc6``: 1.23% on the grid of ``mfc`` (run R18), 0.86% with the
-       M7 straps at half the pitch (run R20), and the top's share in the integration notes
+       M7 straps at half the pitch (run R20), 0.86% (6.00 mV) in run R25, and the top's share in the
+       integration notes
    * - D4
      - With ``mfc6`` signed off only by its own make target, a change to a shared script (flow settings,
        grid, macro placement, hold ECO) can pass ``make signoff`` while it breaks ``mfc6``, and no single
@@ -274,8 +276,8 @@ basis, with the released project as well.
      - low
      - ``make signoff`` rebuilds and signs off release 1.0, the release 1.1 ECO and ``mfc6`` one after
        another, and never runs two detailed routes at once.
-     - One ``make signoff`` from a clean clone for release 2.0, not yet run (R23 built ``mfc6`` alone in a
-       clean clone)
+     - Run R25: one ``make signoff`` from a fresh clone of commit ``19cfe4a``, SIGNOFF PASS on all three
+       configurations with every own check
 
 Closure of release 2.0 added four items, each with its failing case:
 
@@ -298,7 +300,8 @@ Closure of release 2.0 added four items, each with its failing case:
        ECO.
      - Run R21 (trial on R20's database), wire check of each pass, hold and setup in the sign-off of
        ``mfc6``: +14.7 ps and +51.4 ps in run R23, whose ``routing`` check failed on one pair of wires
-       that the ECO left; the repair of such pairs is open
+       that the ECO left; the route check and repair after each pass (run R24) found that pair, and run
+       R25 passed ``routing`` with hold +14.7 ps at FF and setup +51.4 ps at SS
    * - D6
      - The mutant draw ``--seed 2`` left a tie-mask bit of lane 0 alive in ``mfc6`` and two tie-detection
        mutants in ``mfc`` and release 1.1, since no vector put ``a`` just off a halfway point.
@@ -310,7 +313,7 @@ Closure of release 2.0 added four items, each with its failing case:
      - The DRC deck of the sign-off command ran on 80 of 400 windows of ``mfc6``, one draw.
      - low
      - Three further draws (``--seed 1`` to ``3``) on the release GDS, as for release 1.0.
-     - DRC draws on the release GDS of ``mfc6``, not yet run
+     - Run R25: DRC draws ``--seed 1`` to ``3`` on the release GDS of ``mfc6``
    * - D8
      - CI took 1,363 s on four cores (R19), 3 minutes over the aim of 20.
      - low

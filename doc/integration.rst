@@ -195,7 +195,8 @@ holds its views to the same margins with the view check. What differs for the to
   ``mfc6_shift.sdc``. The SDC files stand alone like those of ``mfc`` and name a reference pin of
   ``mfc6.v``.
 - The outline is larger than that of ``mfc``, and the pin positions follow it. The orientation rule (R0
-  or MX only) still holds. The figures below are those of run R20.
+  or MX only) still holds. The figures below are those of the release run R25, whose floorplan and placed
+  databases are byte-identical to those of R20 and R23.
 
   ========================  ============================================================================
   item                      value
@@ -212,15 +213,16 @@ holds its views to the same margins with the view check. What differs for the to
   the rest of the beat, and the top must time them. Bits 255:176 stay reserved and may carry any value.
 - The grid of ``mfc6`` keeps the block's own static drop below the 1.22% of ``mfc``, so that the top keeps
   its share of 1.78% of the 3% limit on each rail. Its M7 straps stand 10.8 um apart instead of 21.6, and
-  it drops 0.86% (6.00 mV) at 83.5 mW on the workload (R20, an estimate from the SRAM's typical view and
+  it drops 0.86% (6.00 mV) at 83.5 mW on the workload (R25, as in R20; an estimate from the SRAM's typical view and
   3 mW a macro). On the grid of ``mfc`` it dropped 1.23% (R18). The M9 straps and pins are those of
   ``mfc``.
 - The clock figures and the port skew of ``mfc`` do not carry over. The top's tree should deliver the edge
   to the ``clk`` pin of ``mfc6`` earlier than to its own registers by the mean arrival of ``mfc6`` itself,
-  at each corner, and the port budgets count from that arrival. In R20 the mean clock arrival is
-  319.2 ps at SS and 188.8 ps at FF, ``signoff``'s clock skew 64.3 ps and the port skew 33.4 ps. Hold at
-  FF inside the block is +8.9 ps, against +12.6 ps in ``mfc``, so the 4 to 6 ps by which flat timing can
-  read worse leave little room, and the top should time ``mfc6`` flat.
+  at each corner, and the port budgets count from that arrival. In R25 the mean clock arrival is
+  319.7 ps at SS and 189.1 ps at FF, ``signoff``'s clock skew 64.2 ps and the port skew 33.5 ps (R20:
+  319.2 ps, 188.8 ps, 64.3 ps and 33.4 ps). Hold at FF inside the block is +14.7 ps (R20: +8.9 ps), above
+  the +12.6 ps of ``mfc``, so the 4 to 6 ps by which flat timing can read worse still leave a margin;
+  the top should time ``mfc6`` flat all the same.
 - The scan chains are longer. There are still eight, each from ``scan_in[i]`` to ``scan_out[i]``, within
   one flip-flop of each other and inverting once for each flip-flop: 1,179 flip-flops in chains 0 and 4
-  and 1,180 in the others (R18 and R20).
+  and 1,180 in the others (R18, R20 and R25).

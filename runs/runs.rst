@@ -275,3 +275,15 @@ an estimate.
      - 0 between a changed net and another net (router's checker)
      -
      - ``24_mfc6_route_repair.rst``
+   * - R25
+     - ``19cfe4a``
+     - release 2.0: one ``make signoff`` from a fresh clone, SIGNOFF PASS on ``mfc``, ``mfc_eco`` and
+       ``mfc6`` with every own check, 254 minutes; ``--release`` on all three, check-views on both view
+       sets, DRC draws 1 to 3 on ``mfc6``; figures of ``mfc6``
+     - +51.4
+     - 0
+     - +14.7 (FF, sign-off)
+     - 0
+     - 0
+     - 10,988
+     - ``25_release_2_0.rst``

@@ -7,9 +7,9 @@ cost. It is hardened as one block on ASAP7 at 1.0 GHz with six fakeram7_64x256 l
 candidate lanes (`LANES` = 4, set at trial synthesis), and handed to the top level as routed GDS, LEF,
 SS/FF Liberty, netlist, SPEF and SDC.
 
-Status: releases 1.0 (commit `404fd5b`, R12) and 1.1 (commit `10b2b71`, R15) are signed off. The six-lane
-derivative `mfc6` (release 2.0) is not signed off at this commit: its candidate build R23 failed the
-`routing` check of `signoff`.
+Status: releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.0, the six-lane
+derivative `mfc6` (commit `19cfe4a`, R25), are signed off. The release run R25 signed off all three
+builds from one `make signoff` of a fresh clone, with `signoff run --release` passing on each.
 
 ![mfc after routing](runs/layout_final.png)
 
@@ -17,74 +17,95 @@ Macros (dark) sit on the north and south core edges, the second-pass pairs face 
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops. The picture is of the release 1.1 database of run R15.
 
-## Release 2.0: six-lane derivative mfc6 (in progress)
+## Release 2.0: six-lane derivative mfc6
 
 `mfc6` is release 1.1's function at `LANES` = 6, so that all six candidates of every ingress beat are
 scored, on its own outline at the same targets. Its sources are made by `make mfc6-source` from committed
 files: a copy of the project in `build/mfc6/src` with `eco/saturation.patch` and then `mfc6/rtl.patch`
 and `mfc6/bench.patch` applied, and vectors generated at six lanes. `rtl/` and the 1.1 patch are
-unchanged, and `make mfc6-TARGET` runs any target of the project on the derivative. From the start each
-second-pass macro pair has its own copy of the stage-24 bank select and of the other second-pass control
-registers, kept apart in synthesis. Releases 1.0 and 1.1 keep rebuilding and signing off from their own
-sources.
+unchanged, and `make mfc6-TARGET` runs any target of the project on the derivative. Releases 1.0 and 1.1
+keep rebuilding and signing off from their own sources.
+
+Release 2.0 is commit `19cfe4a`, run R25 ([runs/25_release_2_0.rst](runs/25_release_2_0.rst)). In a fresh
+clone beside the locked limits, one uninterrupted `make signoff FLOW_THREADS=10 JOBS=10` rebuilt and
+signed off release 1.0, the 1.1 ECO and `mfc6` in turn, never two detailed routes at once: SIGNOFF PASS on
+`signoff/mfc.toml`, `signoff/mfc_eco.toml` and `signoff/mfc6.toml` (with its die-area goal),
+`make mfc6-lock` passing, and every own check passing on every build, in 254 minutes. `signoff run
+--release` then passed on all three configurations, `make check-views` passed on the 1.1 views and on the
+`mfc6` views, and three further DRC draws (`--seed 1` to `3`) passed on the release GDS of `mfc6`.
+Releases 1.0 and 1.1 came out byte-identical to R15 in the databases, netlists and views compared there
+(the SPEF files were not compared), and their GDS files differ only in date fields.
 
 ![mfc6 after routing](runs/layout_mfc6.png)
 
-Closed so far:
+The picture is of the release database of `mfc6` (R25): macros on the north and south core edges as in
+`mfc`, on the larger outline.
+
+Closed in this release:
 
 - Synthesis of the six-lane sources repeats R1: 70,930 cells, 9,439 flip-flops, 17 clock gates (R16,
-  [runs/16_mfc6_synthesis.rst](runs/16_mfc6_synthesis.rst)).
+  [runs/16_mfc6_synthesis.rst](runs/16_mfc6_synthesis.rst)). From the start each second-pass macro pair
+  has its own copy of the stage-24 bank select and of the other second-pass control registers.
 - The trial placement read +54.8 ps of setup at SS with the sign-off constraints and global route had no
   overflow, so the RTL froze without cuts on `mfc6/rtl.patch` of commit `3818e43` (R17,
   [runs/17_mfc6_trial_layout.rst](runs/17_mfc6_trial_layout.rst)).
 - The outline is fixed in `mfc6/config.mk`: core 187.920 x 185.760 um, die 192.240 x 190.080 um
-  (36,540.98 um2), from 56% utilization of the frozen netlist.
-- The first full pass R18 ([runs/18_mfc6_first_pass.rst](runs/18_mfc6_first_pass.rst)) gave SIGNOFF PASS
-  on `signoff/mfc6.toml` (27 checks; `lock` passes from the project's root with `make mfc6-lock`), and every
-  own check passes. Bench, coverage (100% of lines and branches) and mutants (29 of 30 and 19 of 20) pass on
-  the derivative's sources.
-- Its static drop of 1.23% was over the 1.22% that the derivative's grid must keep. M7 straps at half the
-  pitch (`MFC_M7_PITCH` = 10.8 in `mfc6/config.mk`, release 1.0's grid unchanged) brought it to 0.86%, and
-  that pass, R20 ([runs/20_mfc6_grid_trial.rst](runs/20_mfc6_grid_trial.rst)), gave SIGNOFF PASS again with
-  every own check passing. The table below is R20's, the state of the committed settings.
-- `make signoff` signs off release 1.0, the 1.1 ECO and `mfc6` in turn, and CI runs the derivative's
-  function, coverage, reset, placement and early checks.
-- The locked limits of `mfc6` carry the die-area goal of the fixed outline, 36,536 to 36,546 um2.
-- The hold ECO of `mfc6` routes only the nets that it changes, in up to three passes, and measures the clock
-  arrivals of its port budgets on the extracted wires as sign-off does (`MFC_HOLD_ROUTE`,
-  `MFC_ECO_PARASITICS_FIRST` in `mfc6/config.mk`). Release 1.0's hold and setup stages give byte-identical
-  databases to R15's with these scripts. R21 ([runs/21_mfc6_hold_eco.rst](runs/21_mfc6_hold_eco.rst)) and
-  R23 ([runs/23_mfc6_candidate.rst](runs/23_mfc6_candidate.rst)).
+  (36,540.98 um2), from 56% utilization of the frozen netlist. The locked limits of `mfc6` carry its
+  die-area goal, 36,536 to 36,546 um2, which R23 and R25 passed.
+- The static drop of 1.23% on release 1.0's grid (R18) was over the 1.22% that the derivative's grid must
+  keep; M7 straps at half the pitch (`MFC_M7_PITCH` = 10.8 in `mfc6/config.mk`, release 1.0's grid
+  unchanged) brought it to 0.86% (R20, [runs/20_mfc6_grid_trial.rst](runs/20_mfc6_grid_trial.rst)).
+- The hold ECO of `mfc6` routes only the nets that it changes, in up to three passes, and measures the
+  clock arrivals of its port budgets on the extracted wires as sign-off does (`MFC_HOLD_ROUTE`,
+  `MFC_ECO_PARASITICS_FIRST` in `mfc6/config.mk`; R21, [runs/21_mfc6_hold_eco.rst](runs/21_mfc6_hold_eco.rst)).
+  Hold at FF rose from +8.9 ps (R20) to +14.7 ps (R25). Release 1.0's hold ECO and database are
+  unchanged (byte-identical to R15 in R25).
+- After each pass the router's checker looks for markers between a changed net and another net, whose
+  end-of-line rules the ECO route cannot see, and their changed nets are routed again with a keep-out,
+  each step in a session of its own (R24, [runs/24_mfc6_route_repair.rst](runs/24_mfc6_route_repair.rst)).
+  This closed the `routing` failure of R23 ([runs/23_mfc6_candidate.rst](runs/23_mfc6_candidate.rst)).
 - `test=halfway_a` kills the tie-detection survivors of the `--seed 2` draws of all three configurations
   (verification notes, section Mutants).
-- CI passes 19 of 19 in 652 s on four pinned cores (R22, [runs/22_ci_time.rst](runs/22_ci_time.rst)); at
-  commit `9e8b606` it took 784 s beside a flow on the other eleven cores.
+- CI passes 19 of 19 in 652 s on four pinned cores (R22, [runs/22_ci_time.rst](runs/22_ci_time.rst)),
+  against 1,363 s in R19; at commit `46bd7c8` it took 860 s beside the release run on the other cores.
 
-| target | requirement | `mfc6`, run R20 |
+| target | requirement | `mfc6`, release run R25 |
 |---|---|---|
-| setup slack | positive at SS | +50.3 ps (func, SS), +351.8 ps (FF), shift +5.65 ns |
-| hold slack | positive at SS and FF | +8.9 ps (FF), +31.4 ps (SS) |
-| skew | 80 ps | 64.3 ps at SS, 48.5 ps at FF; `signoff`'s clock skew 64.3 ps |
-| scan | eight chains | 1,179 or 1,180 flip-flops, shift simulated through all |
+| setup slack | positive at SS | +51.4 ps (func, SS), +295.8 ps (TT), +351.6 ps (FF), shift +5.65 ns |
+| hold slack | positive at SS and FF | +14.7 ps (FF), +21.1 ps (TT), +31.8 ps (SS), the same in both modes |
+| skew | 80 ps | 64.2 ps at SS, 48.5 ps at FF over flip-flops and SRAM clock pins; `signoff`'s clock skew 64.2 ps, port skew 33.5 ps |
+| scan | eight chains | 1,179 flip-flops in chains 0 and 4, 1,180 in the others, shift simulated through all |
 | starting utilization, aspect | 56%, within 1.3:1 | 55.99% on the fixed outline, 1.01 |
-| SLVT share | at most 35% | 17.2% |
-| hold buffers | under 8% of cell area | 5.14% (7,754 buffers) |
+| die area | goal 36,536 to 36,546 um2 (locked limits) | 36,541 um2 (die 192.24 x 190.08 um) |
+| SLVT share | at most 35% of cells | 17.2% (13,659 of 79,413) |
+| hold buffers | under 8% of cell area | 5.15% (7,766 buffers, 566.1 um2) |
 | static IR drop | 3% per rail | 0.86% (6.00 mV) at 83.5 mW, an estimate from the SRAM's typical view |
-| stall and broadcast group | positive at SS and FF | 1,240 endpoints, setup +122.3 / +478.9 ps, hold +64.7 / +23.2 ps (SS / FF) |
+| stall and broadcast group | positive at SS and FF | 1,240 endpoints, setup +120.6 / +480.7 ps, hold +64.9 / +23.3 ps (SS / FF) |
 | throughput, latency | one pixel per cycle, at most 35 cycles | 1,000 per 1,000 cycles, 31 cycles |
-| cells | planned about 71,000 | 70,924 after synthesis, 79,401 after routing |
+| cells | planned about 71,000 | 70,924 after synthesis, 79,413 after routing |
+| mutants (sign-off's default draw) | | 29 of 30 and 19 of 20 killed; survivors: bit 3 of a carry-save term of lane 2, `pass2_bank_s23_pair[1]` inverted |
+
+The views of `mfc6` are in `build/mfc6/work/views`: `mfc6.gds`, `mfc6.lef`, `mfc6_ss.lib`, `mfc6_ff.lib`,
+`mfc6_ss.spef`, `mfc6_ff.spef`, `mfc6.v`, `mfc6_func.sdc` and `mfc6_shift.sdc`; `doc/integration.rst`
+(section Six-lane derivative mfc6) gives what a top needs beyond the notes of `mfc`.
 
 Open for `mfc6`:
 
-- R23, the first build of the committed sources from a clean clone (commit `296281f`), gave hold +14.7 ps
-  at FF and setup +51.4 ps at SS in sign-off and passed the die-area goal and every own check, but
-  SIGNOFF FAIL on `routing`: one changed net of the hold ECO ends within the end-of-line rules of a held
-  net on M4, which the router did not see because it reads held nets as special wiring. A repair by
-  blockages stalled on R23's database and was taken out, so `mfc6` is not signed off at the current
-  commit. The table above is still R20's.
-- The release run (one `make signoff` of all three builds from a fresh clone), `signoff run --release` on
-  all three configurations, `make check-views` on both view sets and the three further DRC draws on the
-  release GDS of `mfc6` have not been run.
+- Hold at FF inside the block is +14.7 ps. Flat timing at the top can read a block's hold 4 to 6 ps worse,
+  so the top should still time `mfc6` flat.
+- The two survivors of sign-off's default mutant draw stand, each looked at in the verification notes
+  (section Mutants that survive): the carry-save bit is a constant zero whose inversion never changes the
+  quotient (an exhaustive SAT check in a scratch copy), and with the high pair's bank-select copy inverted
+  both read and write of a column move to the other macro, so no port changes. Neither the design nor the
+  draw is changed for them.
+- `signoff`'s DRC deck ran on 80 of the die's 400 windows in the release run; the three further draws ran on
+  others, with their overlap not counted.
+- The route check of the hold ECO reads the router's own checker, which reports about 720 further markers
+  over the die that name one net or no changed net. They are not judged there; sign-off's `routing` check
+  passes.
+- The 1.x open items below apply to `mfc6` as well (SRAM's typical-only view, sampled DRC, random points of
+  the `rtl` check, `lock` not applicable in the copies).
+
 ## Release 1.1
 
 Release 1.1 adds bit 20 of the result word, `saturated`: 1 when the winning score sits at the upper limit
@@ -143,7 +164,9 @@ Open items are listed below, and `doc/integration.rst` gives the top level what 
 and time the block.
 
 **Status: release 1.1 signed off.** The figures below come from run R15 in [runs/runs.rst](runs/runs.rst),
-made from commit `10b2b71`: release 1.1 on its ECO database unless a row says otherwise.
+made from commit `10b2b71`: release 1.1 on its ECO database unless a row says otherwise. The release run
+R25 of commit `19cfe4a` rebuilt both 1.x builds byte for byte in the files compared (GDS apart from its
+date fields) and gave the same figures.
 
 ## Targets and results
 
