@@ -67,7 +67,8 @@ Closed in this release:
 - `test=halfway_a` kills the tie-detection survivors of the `--seed 2` draws of all three configurations
   (verification notes, section Mutants).
 - CI passes 19 of 19 in 652 s on four pinned cores (R22, [runs/22_ci_time.rst](runs/22_ci_time.rst)),
-  against 1,363 s in R19; at commit `46bd7c8` it took 860 s beside the release run on the other cores.
+  against 1,363 s in R19; at commit `46bd7c8` it took 860 s beside the release run on the other cores, and
+  957 s at `6319a0a` with nothing else running. The cause of that spread was not looked into.
 
 | target | requirement | `mfc6`, release run R25 |
 |---|---|---|
