@@ -453,18 +453,70 @@ cells at the floorplan     at most 366 um\ :sup:`2` of growth           none (th
 No cut was made, so the reserve of four pipeline stages and the growth budget are untouched. The drop rose
 a little more than the 10% of power, and stays within the 1.22% that leaves the top its share.
 
-Sign-off and build
-~~~~~~~~~~~~~~~~~~
+Release
+~~~~~~~
 
 From release 2.1 ``make signoff`` rebuilds and signs off four builds: 1.0 with the 1.1 ECO, ``mfc6`` and
-``mfc6_1100``. In sequence they take about 6.5 hours, so they run side by side, each at a fixed ten
-threads. Every step that loads a routed database takes one route lock in turn, and the steps that can
-reach tens of GB (detailed route, hold ECO with its route checks, sign-off runs, view check) also take a
-memory lock alone, which every other step takes shared. The worst case is then one heavy step (39 GB, a
-route check of the hold ECO) with only idle processes beside it. The whole make runs in a memory cgroup
-(``scripts/memory_peak.py``), which fails the run above 44 GiB of resident memory. Estimated from R25's
-step times, the locked steps take about 290 minutes, and the make about 5.2 to 5.5 hours against an aim of
-five.
+``mfc6_1100``, and runs three further DRC draws on the speed grade's GDS and the comparison of every build
+with its reference. In sequence the builds take about 6.5 hours, so they run side by side, each at a fixed
+ten threads.
+
+The first schedule (R27, R28, R31) put every step on a routed database under one route lock, and the
+heavy ones under a memory lock that they held alone. R31 showed its cost: both 2.x global routes (2.7 GB)
+waited 21 minutes behind release 1.0's detailed route, and the locked steps alone came to nearly five
+hours. The release schedule replaces both locks with a memory budget.
+
+*Budget.* The make has 44 GiB. Each step takes a share equal to its measured peak times 1.05 plus
+0.25 GiB and waits until the share is free (``scripts/flow_budget.py``). The table of peaks sits in that
+script, each entry with the run and log that measured it: the flow's own time wrapper in the logs of R28
+for the light stages and the detailed route, and R32 for the sessions on a routed database, each measured
+in a memory cgroup of its own on R28's build. A step that the table does not list, or whose peak was never
+measured, takes the whole budget, and so does a route check of a hold ECO (37.3 GiB, R32), which runs
+alone. A detailed route (25.7 GiB) runs beside light steps; two detailed routes, or a route and a hold ECO
+pass, never fit together. The cgroup ceiling of 44 GiB over the make's whole process tree
+(``scripts/memory_peak.py``) stays the hard bar; the make fails above it.
+
+*Order.* Waiting steps go by priority, then arrival. The first that does not fit is given the earliest
+time at which the running steps, ending as their table's minutes estimate, leave room for it; a later step
+may pass it only if it fits now and ends before that time, or fits in the room left then (backfilling).
+Light steps therefore never wait behind a detailed route while the budget has room for them. The detailed
+routes, hold ECO sessions and route checks form one chain, since no two of them fit at once, so the order
+of the builds on that chain sets the end of the make (priorities in the ``Makefile``).
+
+*Sign-off.* Each build is signed off once, by ``signoff run --release``, which also compares its figures
+with ``runs/signoff.csv``. At ten jobs a sign-off run peaks at 21.3 GiB (R32) and so joins the chain; at
+four jobs it peaks at 15.3 GiB and runs beside a detailed route, taking about twice as long off the
+chain. The release's sign-off runs use four jobs (``RELEASE_SIGNOFF_JOBS``). The three DRC draws
+(one thread each, ``--only drc --seed N``) start once both 2.x final stages exist, so that no draw of about
+50 minutes holds a share while a route check, which runs alone, waits for it. ``make compare-builds``
+compares 1.0 and 1.1 with the MD5 prefixes of R15 and R25 (``runs/hashes_mfc.md5``), ``mfc6`` with R27 and
+the speed grade with R28, a GDS by its digest with the date records blanked.
+
+*Test.* ``make budget-test`` (in CI) shows a route check held back behind a detailed route and then let
+through, a synthesis step passing beside them, a global route held back, and ``make signoff`` of one
+step that takes 400 MiB failing at a ceiling of 0.2 GiB and passing at 4 GiB.
+
+*Where the time goes.* The chain of steps that cannot pair holds about 157 minutes of work: three detailed
+routes (25.0, 28.5 and 28.1 minutes), release 1.0's hold ECO, which routes every wire again (23.0), the
+2.x hold ECO passes (about 32) and nine route checks of about 2.5 minutes each, which run alone. A
+sign-off run at four jobs (about 34 minutes, R32) or a DRC draw (about 51) that holds a share when a route
+check arrives delays that check until it ends, and the checks come in bursts after each hold pass. So the
+own checks run beside their build's sign-off run, the 1.0 and 1.1 sign-offs run side by side once the 1.1
+views exist, the four view sessions of a build run side by side, and the DRC draws wait for both 2.x final
+stages.
+
+*Estimate.* ``scripts/release_schedule.py`` plays the make's lines through the budget's own admission rule
+and table, with the step times of R25, R27, R28 and R31 and R32's sign-off time at four jobs. Of the six
+orders of the three builds it gives 260.9 to 325.6 minutes; the Makefile takes the earliest, the speed
+grade first, then release 1.x, then ``mfc6``: 4.35 hours for the make, with the comparison of the builds
+inside it. The builds end at about 185 (1.x), 243 (both 2.x) and the DRC draws at 261 minutes. That
+meets the aim of 4.5 hours by a quarter of an hour, with the sign-off runs at four jobs; at ten jobs they
+join the chain and the estimate passes five hours. The steps that hold it are the chain above and the
+route checks' waits (36 and 29 minutes for the speed grade's). Started about an hour into a session, the
+make would end after the five and a half hours within which a release run must be stopped and landed, so
+the release run starts at a session's beginning.
 
 CI adds the speed grade's design, bench, mutants and coverage, its flow through global placement with the
-placement checks and ``signoff run --early``, and its lock judged from the project's root.
+placement checks and ``signoff run --early``, and ``make budget-test``. The lock item runs in ``make
+function`` from the project's root, where it compares the locked files when a locked folder is beside the
+checkout.

@@ -22,7 +22,7 @@ $(FLOW_STAMPS)/setup: $(FLOW_STAMPS)/hold $(FLOW_COMMON) $(SETUP_INPUTS) FORCE
 # parasitics estimate, before the detailed router fixes the wires.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route $(FLOW_RESULTS)/4_cts.odb
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
-	$(LOCK_LIGHT) $(ORFS) do-5_1_grt
+	$(call budget,global-route) $(ORFS) do-5_1_grt
 
 .PHONY: grt
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -30,7 +30,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 # DETAILED ROUTE
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
-	$(LOCK_HEAVY) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call budget,detailed-route) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route
 route: $(FLOW_RESULTS)/5_route.odb
@@ -41,8 +41,8 @@ route: $(FLOW_RESULTS)/5_route.odb
 # is kept as 6_1_clock_vt.odb for the hold ECO.
 $(FLOW_RESULTS)/6_1_clock_vt.odb: $(FLOW_STAMPS)/final $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_*
-	$(LOCK_ROUTED) $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	MFC_ECO_RESULTS=$(FLOW_RESULTS) $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
+	$(call budget,final-report) $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	MFC_ECO_RESULTS=$(FLOW_RESULTS) $(call budget,clock-vt) openroad -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -exit flow/eco_clock_vt.tcl > $(FLOW_LOGS)/6_eco_clock_vt.log 2>&1
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
@@ -62,13 +62,13 @@ ECO_SETTINGS := MFC_HOLD_ROUTE=$(HOLD_ROUTE) MFC_ECO_PARASITICS_FIRST=$(call flo
 $(FLOW_RESULTS)/6_2_hold.odb: $(FLOW_STAMPS)/hold $(FLOW_RESULTS)/6_1_clock_vt.odb
 	rm -f $@ $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_2_hold_pass*
 	MFC_SPEF_DB=$(FLOW_RESULTS)/6_1_clock_vt.odb MFC_SPEF_OUTPUT=$(FLOW_RESULTS)/6_1_clock_vt.spef \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
+	  $(call budget,extract) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $(FLOW_LOGS)/6_2_extract.log 2>&1
 ifeq ($(HOLD_ROUTE),changed)
-	MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) $(LOCK_HEAVY) flow/eco_hold_passes.sh $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_THREADS) \
+	MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) flow/eco_hold_passes.sh $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_THREADS) \
 	  || { rm -f $@; exit 1; }
 else
-	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) $(LOCK_HEAVY) openroad -no_init -no_splash \
+	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) $(call budget,hold-eco-route) openroad -no_init -no_splash \
 	  -threads $(FLOW_THREADS) -exit flow/eco_hold.tcl > $(FLOW_LOGS)/6_2_eco_hold.log 2>&1
 endif
 
@@ -82,10 +82,10 @@ hold: $(FLOW_RESULTS)/6_2_hold.odb
 $(FLOW_RESULTS)/6_3_setup.odb: $(FLOW_STAMPS)/setup $(FLOW_RESULTS)/6_2_hold.odb
 	rm -f $@ $(FLOW_RESULTS)/6_final.gds
 	MFC_SPEF_DB=$(FLOW_RESULTS)/6_2_hold.odb MFC_SPEF_OUTPUT=$(FLOW_RESULTS)/6_2_hold.spef \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
+	  $(call budget,extract) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $(FLOW_LOGS)/6_3_extract.log 2>&1
 	MFC_ECO_RESULTS=$(FLOW_RESULTS) MFC_HOLD_LOG=$(FLOW_LOGS)/6_2_eco_hold.log MFC_SCAN_ENABLE_FREE=1 $(ECO_SETTINGS) \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_setup_vt.tcl \
+	  $(call budget,setup-vt) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_setup_vt.tcl \
 	  > $(FLOW_LOGS)/6_3_eco_setup_vt.log 2>&1
 
 .PHONY: setup
@@ -93,7 +93,7 @@ setup: $(FLOW_RESULTS)/6_3_setup.odb
 
 # GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_3_setup.odb
-	$(LOCK_ROUTED) $(ORFS) do-gds
+	$(call budget,gds) $(ORFS) do-gds
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_3_setup.odb ;
 
@@ -102,7 +102,8 @@ final: $(FLOW_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty and SPEF at SS and FF, netlist and SDC by mode of
-# the routed block, each timing view from a session with one corner. The SDC
+# the routed block, each timing view from a session with one corner. The
+# four sessions run side by side, each within its share of the budget. The SDC
 # of a mode is written from constraints/ in a session with both corners,
 # since its one reference pin must serve both. The database and the GDS can
 # be given, since the ECO writes its views from its own database. A view
@@ -117,16 +118,19 @@ VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_
 views: $(VIEW_DB) $(VIEW_GDS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
+	status=0; pids=""; \
 	for corner in ss ff; do \
 	  MFC_VIEW_CORNER=$$corner MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) \
-	    $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl \
-	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	    $(call budget,views) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl \
+	    > $(VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	for mode in func shift; do \
 	  MFC_VIEW_MODE=$$mode MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) \
-	    $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_sdc.tcl \
-	    > $(VIEWS)/view_sdc_$$mode.log 2>&1 || exit 1; \
-	done
+	    $(call budget,view-sdc) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_sdc.tcl \
+	    > $(VIEWS)/view_sdc_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 	cp $(VIEW_GDS) $(VIEWS)/$(TOP).gds
 	missing=0; \
 	for file in $(VIEW_FILES); do \

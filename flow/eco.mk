@@ -43,15 +43,15 @@ $(ECO_RESULTS)/6_1_eco.odb: $(ECO_STAMPS)/eco $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/start.odb
 	MFC_SPEF_DB=$(ECO_RESULTS)/start.odb MFC_SPEF_OUTPUT=$(ECO_RESULTS)/start.spef \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
+	  $(call budget,extract) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $(ECO_LOGS)/6_1_extract.log 2>&1
-	$(LOCK_LIGHT) $(PYTHON) scripts/eco_cone.py --netlist $(ECO_SYNTH) --register 'u_egress.result_saturated$$_DFF_P_' \
+	$(call budget,eco-cone) $(PYTHON) scripts/eco_cone.py --netlist $(ECO_SYNTH) --register 'u_egress.result_saturated$$_DFF_P_' \
 	  --output $(ECO_RESULTS)/cone.tcl
 	MFC_ECO_RESULTS=$(ECO_RESULTS) MFC_ECO_START=$(ECO_RESULTS)/start.odb MFC_ECO_SPEF=$(ECO_RESULTS)/start.spef \
 	  MFC_ECO_CONE=$(ECO_RESULTS)/cone.tcl MFC_SCAN_ENABLE_FREE=1 \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_saturation.tcl \
+	  $(call budget,eco-saturation) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_saturation.tcl \
 	  > $(ECO_LOGS)/6_1_eco.log 2>&1
-	$(LOCK_ROUTED) openroad -python -no_init -no_splash -exit scripts/eco_wire_diff.py $(ECO_RESULTS)/start.odb \
+	$(call budget,wire-diff) openroad -python -no_init -no_splash -exit scripts/eco_wire_diff.py $(ECO_RESULTS)/start.odb \
 	  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_changed_nets.txt > $(ECO_LOGS)/6_1_wire_diff.log 2>&1; \
 	  status=$$?; tail -n 25 $(ECO_LOGS)/6_1_wire_diff.log; exit $$status
 	cp $(ECO_RESULTS)/6_final.odb $@
@@ -63,10 +63,10 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_eco.odb ;
 # connections at FF against the hold target.
 $(ECO_RESULTS)/6_2_eco_hold.txt: $(ECO_RESULTS)/6_1_eco.odb
 	MFC_SPEF_DB=$(ECO_RESULTS)/6_1_eco.odb MFC_SPEF_OUTPUT=$(ECO_RESULTS)/6_1_eco.spef \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
+	  $(call budget,extract) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $(ECO_LOGS)/6_2_extract.log 2>&1
 	MFC_ECO_RESULTS=$(ECO_RESULTS) MFC_SCAN_ENABLE_FREE=1 \
-	  $(LOCK_ROUTED) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_hold_check.tcl \
+	  $(call budget,eco-hold-check) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_hold_check.tcl \
 	  > $(ECO_LOGS)/6_2_eco_hold.log 2>&1
 
 # GDS
@@ -79,7 +79,7 @@ ECO_ORFS := flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_2_eco_hold.txt
-	$(LOCK_ROUTED) $(ECO_ORFS) do-gds
+	$(call budget,gds) $(ECO_ORFS) do-gds
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -91,7 +91,7 @@ eco-model-test: eco-source
 	$(MAKE) -C $(ECO_SOURCE) model-test
 
 eco-function: eco-source
-	cd $(ECO_SOURCE) && $(LOCK_LIGHT) $(SIGNOFF) run signoff/mfc_eco.toml --only lock,design,bench,mutants -j $(JOBS) \
+	cd $(ECO_SOURCE) && $(call budget,function) $(SIGNOFF) run signoff/mfc_eco.toml --only lock,design,bench,mutants -j $(JOBS) \
 	  --out build/signoff-function
 
 # SIGN-OFF OF RELEASE 1.1
@@ -106,7 +106,7 @@ ECO_CHECKS := XCHECK_FINAL=build/orfs/results/asap7/mfc/eco/6_final.v \
 
 eco-signoff: eco-source
 	status=0; \
-	(cd $(ECO_SOURCE) && $(LOCK_HEAVY) $(SIGNOFF) run signoff/mfc_eco.toml -j $(JOBS)) || status=1; \
-	$(foreach check,$(OWN_CHECKS),$(call check_lock,$(check)) \
+	(cd $(ECO_SOURCE) && $(call budget,signoff-j$(SIGNOFF_JOBS)) $(SIGNOFF) run signoff/mfc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=1; \
+	$(foreach check,$(OWN_CHECKS),$(call check_budget,$(check)) \
 	  $(MAKE) --no-print-directory -C $(ECO_SOURCE) $(check) $(ECO_CHECKS) || status=1;) \
 	exit $$status

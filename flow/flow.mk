@@ -20,18 +20,16 @@ ORFS := flock $(FLOW_WORK)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# STEP LOCKS
-# Builds that run side by side share the locks in FLOW_LOCKS, which the
-# copies inherit. A step on a routed database takes the route lock, and one
-# that can reach tens of GB (detailed route, hold ECO, sign-off run, view
-# check) also takes the memory lock alone, which every other step shares.
-# Locks are always taken in the order route, memory, work folder, and no
-# locked step calls another. An empty FLOW_LOCKS leaves every step unlocked.
+# MEMORY BUDGET
+# Builds that run side by side share a memory budget in FLOW_LOCKS, which the
+# copies inherit. Each step takes the share of its own name in the table of
+# scripts/flow_budget.py, its measured peak and a margin, and waits until that
+# share is free; a step that the table does not know takes the whole budget.
+# A step within a step runs within its share. An empty FLOW_LOCKS runs every
+# step at once.
 FLOW_LOCKS ?= $(CURDIR)/build/locks
 export FLOW_LOCKS
-LOCK_LIGHT := scripts/flow_lock.sh light
-LOCK_ROUTED := scripts/flow_lock.sh routed
-LOCK_HEAVY := scripts/flow_lock.sh heavy
+budget = scripts/flow_budget.py $(1)
 
 # STAGE INPUTS
 # A stage runs again only when the content of its inputs changes. Each stamp
@@ -72,7 +70,7 @@ $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_COMMON) $(CTS_INPUTS) FORCE
 # 1_synth.v is the netlist as Yosys wrote it, before the scan swap.
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
-	$(LOCK_LIGHT) $(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys do-1_synth
+	$(call budget,synth) $(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
 .PHONY: synth
@@ -83,9 +81,9 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 # left out and its database is the floorplan's.
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan $(FLOW_RESULTS)/1_synth.odb
 	rm -f $(FLOW_RESULTS)/2_*
-	$(LOCK_LIGHT) $(ORFS) do-2_1_floorplan
+	$(call budget,floorplan) $(ORFS) do-2_1_floorplan
 	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
-	$(LOCK_LIGHT) $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call budget,floorplan) $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 .PHONY: floorplan
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -95,7 +93,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 # pass without ports, so the scan ports are placed next to their chains.
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/2_floorplan.odb
 	rm -f $(FLOW_RESULTS)/3_*
-	$(LOCK_LIGHT) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call budget,place) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -107,13 +105,13 @@ place: $(PLACED_ODB)
 # grouped by the units that they run between.
 .PHONY: place-report
 place-report: place
-	$(LOCK_LIGHT) $(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	$(call budget,place-report) $(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
 # STAGE TIMING
 # Worst slack of a saved stage at SS and FF with the sign-off constraints of
 # the functional mode, for example make stage-timing STAGE=5_1_grt.
 STAGE ?= 3_3_place_gp
-STAGE_LOCK = $(if $(filter 5_2% 5_3% 5_route% 6_%,$(STAGE)),$(LOCK_ROUTED),$(LOCK_LIGHT))
+STAGE_LOCK = $(call budget,stage-timing)
 
 .PHONY: stage-timing
 stage-timing:
@@ -136,7 +134,7 @@ timing-groups:
 # Resizing and detailed placement finish the placement stage first.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/3_3_place_gp.odb
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_*
-	$(LOCK_LIGHT) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	$(call budget,cts) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
 .PHONY: cts
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -155,13 +153,13 @@ place-check: place
 	$(MAKE) --no-print-directory --keep-going --jobs=$(JOBS) --output-sync=target $(PLACE_CHECK_SESSIONS)
 
 place-check-placement:
-	$(LOCK_LIGHT) $(ORFS_READ) run RUN_SCRIPT=flow/place_check.tcl RUN_LOG_NAME_STEM=place_check
+	$(call budget,place-check) $(ORFS_READ) run RUN_SCRIPT=flow/place_check.tcl RUN_LOG_NAME_STEM=place_check
 
 $(addprefix place-check-,$(PLACE_CHECK_MODES)): place-check-%:
-	PLACE_CHECK_MODE=$* $(LOCK_LIGHT) $(ORFS_READ) run RUN_SCRIPT=flow/place_check_sdc.tcl RUN_LOG_NAME_STEM=place_check_$*
+	PLACE_CHECK_MODE=$* $(call budget,place-check) $(ORFS_READ) run RUN_SCRIPT=flow/place_check_sdc.tcl RUN_LOG_NAME_STEM=place_check_$*
 
 place-check-floorplan:
-	$(LOCK_LIGHT) openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
+	$(call budget,place-check) openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
 	  --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  --config $(FLOW_CONFIG)

@@ -353,3 +353,15 @@ an estimate.
      -
      -
      - ``31_signoff_schedule_start.rst``
+   * - R32
+     - ``f668ac9`` (R28's build)
+     - peak resident memory of each step that no run had measured, each in a memory cgroup of its own on
+       R28's routed speed grade: route check 37.26 GiB, sign-off run 21.34 GiB at ten jobs and 15.26 GiB at
+       four, hold ECO pass 21.41 GiB, DRC draw 2.33 GiB, others under 5 GiB
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``32_step_peaks.rst``

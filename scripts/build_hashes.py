@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+"""MD5 of build files, GDS comparisons with date records aside, and checks against a reference hash file."""
 import argparse
 import hashlib
 import pathlib
@@ -66,6 +67,72 @@ def gds_digest(path):
     return digest.hexdigest()
 
 
+def check(reference, root):
+    # Each line of the reference is "HASH  PATH" or "HASH  PATH (date records
+    # blanked)"; a hash may be a prefix of at least eight digits, as the
+    # records of earlier runs give them. A line that is neither fails.
+    # A GDS stream carries the date of its writing, so a rebuilt GDS has
+    # another MD5. A GDS whose MD5 differs is compared by its digest with
+    # the dates blanked, against the digest that the reference gives for a
+    # GDS of the same MD5.
+    digests, plain = {}, {}
+    for line in reference.read_text().splitlines():
+        parts = line.split(None, 1)
+        if len(parts) == 2 and not line.startswith("#"):
+            if parts[1].endswith(" (date records blanked)"):
+                digests[parts[1][:-len(" (date records blanked)")].strip()] = parts[0]
+            else:
+                plain[parts[1].strip()] = parts[0]
+    digest_of_md5 = {plain[name]: digest for name, digest in digests.items() if name in plain}
+    same, problems = 0, 0
+    for number, line in enumerate(reference.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        parts = line.split(None, 1)
+        if len(parts) != 2 or len(parts[0]) < 8 or any(c not in "0123456789abcdef" for c in parts[0]):
+            print(f"UNPARSED {reference}:{number}: {line}")
+            problems += 1
+            continue
+        expected, name = parts[0], parts[1].strip()
+        blanked = name.endswith(" (date records blanked)")
+        if blanked:
+            name = name[:-len(" (date records blanked)")]
+        path = root / name
+        if not path.is_file():
+            print(f"MISSING {path}")
+            problems += 1
+            continue
+        try:
+            actual = gds_digest(path) if blanked else md5(path)
+        except (OSError, ValueError) as error:
+            print(f"ERROR {path}: {error}")
+            problems += 1
+            continue
+        kind = "digest with date records blanked" if blanked else "md5"
+        if actual.startswith(expected):
+            print(f"SAME    {expected:<32}  {name} ({kind})")
+            same += 1
+        elif not blanked and name.endswith(".gds") and expected in digest_of_md5:
+            try:
+                actual = gds_digest(path)
+            except (OSError, ValueError) as error:
+                print(f"ERROR {path}: {error}")
+                problems += 1
+                continue
+            if actual == digest_of_md5[expected]:
+                print(f"SAME    {actual:<32}  {name} (md5 differs in date records; digest with them blanked)")
+                same += 1
+            else:
+                print(f"DIFFERS {name} (digest with date records blanked): {actual}, reference {digest_of_md5[expected]}")
+                problems += 1
+        else:
+            print(f"DIFFERS {name} ({kind}): {actual}, reference {expected}")
+            problems += 1
+    verdict = "PASS" if problems == 0 and same > 0 else "FAIL"
+    print(f"check {verdict} {reference}: {same} files the same, {problems} different, missing or unread")
+    return 0 if verdict == "PASS" else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="*", type=pathlib.Path, help="files to hash")
@@ -73,8 +140,14 @@ def main():
                         help="compare two GDS files record by record, date records aside")
     parser.add_argument("--gds-digest", nargs="*", type=pathlib.Path, default=[], metavar="GDS",
                         help="MD5 of a GDS file with its date records blanked")
+    parser.add_argument("--check", type=pathlib.Path, metavar="REFERENCE",
+                        help="compare the files that a reference hash file lists, under --root, with it")
+    parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."),
+                        help="folder that the reference's paths start from")
     arguments = parser.parse_args()
     status = 0
+    if arguments.check:
+        status |= check(arguments.check, arguments.root)
     for path in arguments.files:
         if not path.is_file() or path.stat().st_size == 0:
             print(f"MISSING {path}")
