@@ -103,7 +103,9 @@ final: $(FLOW_RESULTS)/6_final.gds
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty and SPEF at SS and FF, netlist and SDC by mode of
 # the routed block, each timing view from a session with one corner. The
-# four sessions run side by side, each within its share of the budget. The SDC
+# two corner sessions run side by side, each within its share of the
+# budget, and then the two mode sessions, which read the SS parasitics that
+# the first wrote. The SDC
 # of a mode is written from constraints/ in a session with both corners,
 # since its one reference pin must serve both. The database and the GDS can
 # be given, since the ECO writes its views from its own database. A view
@@ -124,6 +126,9 @@ views: $(VIEW_DB) $(VIEW_GDS)
 	    $(call budget,views) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+	status=0; pids=""; \
 	for mode in func shift; do \
 	  MFC_VIEW_MODE=$$mode MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) \
 	    $(call budget,view-sdc) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_sdc.tcl \

@@ -365,3 +365,14 @@ an estimate.
      -
      -
      - ``32_step_peaks.rst``
+   * - R34
+     - ``80474dd``
+     - CI, 27 of 27 steps in 1,852 s on four pinned cores beside the first half hour of R33; ``make
+       budget-test`` passed in 22 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``34_ci_budget.rst``
