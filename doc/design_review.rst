@@ -381,12 +381,19 @@ operation, at limits and mode changes, and against the budgets and checks, with 
        hold ECO reached 39.0 GB (R24, R25), and the steps that load a routed database beside it were not
        locked.
      - medium
-     - Every step that loads a routed database takes the route lock, and the heavy steps (detailed route,
-       hold ECO, sign-off runs, view check) take a memory lock alone. The make runs in a memory cgroup
-       whose resident peak must stay under 44 GiB.
-     - The release run's record: wall time per build, lock waits (``build/locks/steps.log``) and the
-       cgroup's peak (``build/release/memory.log``). Not yet run; R27 and R28 took the locks side by side,
-       with one heavy step at a time.
+     - First fix (R27, R28, R31): every step on a routed database took one route lock, and the heavy
+       steps a memory lock alone. R31 showed it serializing the builds: both 2.x global routes (2.7 GB)
+       waited 21 minutes behind release 1.0's detailed route, and the locked steps came to nearly five
+       hours. Fix after R31: a memory budget of 44 GiB (``scripts/flow_budget.py``). Each step takes its
+       measured peak (R28's logs, R32) times 1.05 plus 0.25 GiB, a step never measured takes the whole
+       budget, a route check runs alone, and a later step may pass a waiting one only where it ends
+       before that one could start or fits beside it. The make still runs in a memory cgroup whose
+       resident peak must stay under 44 GiB.
+     - ``make budget-test`` in CI (a route check held back behind a detailed route and let through, a
+       global route held back, ``make signoff`` failing at a ceiling of 0.2 GiB and passing at 4 GiB).
+       R33, the first ``make signoff`` under the budget: cgroup peak 37.29 GiB, no
+       step over its share, the light steps without waits, 238 minutes; not the release run, since 1.x's
+       views failed and were fixed during it. The release run is still to come.
    * - S4
      - A register behind the macros' read data cannot cut the read-to-write-back path of a single-port
        bank, which reads a column in one cycle and writes it back in the next, before it reads the column

@@ -502,15 +502,16 @@ routes (25.0, 28.5 and 28.1 minutes), release 1.0's hold ECO, which routes every
 sign-off run at four jobs (about 34 minutes, R32) or a DRC draw (about 51) that holds a share when a route
 check arrives delays that check until it ends, and the checks come in bursts after each hold pass. So the
 own checks run beside their build's sign-off run, the 1.0 and 1.1 sign-offs run side by side once the 1.1
-views exist, the four view sessions of a build run side by side, and the DRC draws wait for both 2.x final
+views exist, the two corner sessions of a build's views run side by side and then its two mode sessions,
+which read the SS parasitics of the first, and the DRC draws wait for both 2.x final
 stages.
 
 *Estimate.* ``scripts/release_schedule.py`` plays the make's lines through the budget's own admission rule
 and table, with the step times of R25, R27, R28 and R31 and R32's sign-off time at four jobs. Of the six
-orders of the three builds it gives 260.9 to 325.6 minutes; the Makefile takes the earliest, the speed
-grade first, then release 1.x, then ``mfc6``: 4.35 hours for the make, with the comparison of the builds
-inside it. The builds end at about 185 (1.x), 243 (both 2.x) and the DRC draws at 261 minutes. That
-meets the aim of 4.5 hours by a quarter of an hour, with the sign-off runs at four jobs; at ten jobs they
+orders of the three builds it gives 262.2 to 328.2 minutes; the Makefile takes the earliest, the speed
+grade first, then release 1.x, then ``mfc6``: 4.37 hours for the make, with the comparison of the builds
+inside it. The builds end at about 187 (1.x), 246 (both 2.x) and the DRC draws at 262 minutes. That
+meets the aim of 4.5 hours by 8 minutes, with the sign-off runs at four jobs; at ten jobs they
 join the chain and the estimate passes five hours. The steps that hold it are the chain above and the
 route checks' waits (36 and 29 minutes for the speed grade's). Started about an hour into a session, the
 make would end after the five and a half hours within which a release run must be stopped and landed, so

@@ -376,3 +376,15 @@ an estimate.
      -
      -
      - ``34_ci_budget.rst``
+   * - R33
+     - ``80474dd``, views fixed during the run (``1ebe241``)
+     - first ``make signoff`` under the memory budget: 238 minutes, cgroup peak 37.29 GiB; 1.x views failed
+       and were run again by hand; then SIGNOFF PASS with ``--release`` on all four configurations, every
+       own check, DRC draws 1 to 3 and every build equal to its reference; not the release run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``33_release_schedule_run.rst``

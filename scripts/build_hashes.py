@@ -75,11 +75,13 @@ def check(reference, root):
     # another MD5. A GDS whose MD5 differs is compared by its digest with
     # the dates blanked, against the digest that the reference gives for a
     # GDS of the same MD5.
-    digests, plain = {}, {}
+    digests, plain, spef_digests = {}, {}, {}
     for line in reference.read_text().splitlines():
         parts = line.split(None, 1)
         if len(parts) == 2 and not line.startswith("#"):
-            if parts[1].endswith(" (date records blanked)"):
+            if parts[1].endswith(" (date line blanked)"):
+                spef_digests[parts[1][:-len(" (date line blanked)")].strip()] = parts[0]
+            elif parts[1].endswith(" (date records blanked)"):
                 digests[parts[1][:-len(" (date records blanked)")].strip()] = parts[0]
             else:
                 plain[parts[1].strip()] = parts[0]
@@ -97,21 +99,32 @@ def check(reference, root):
         blanked = name.endswith(" (date records blanked)")
         if blanked:
             name = name[:-len(" (date records blanked)")]
+        spef_blanked = name.endswith(" (date line blanked)")
+        if spef_blanked:
+            name = name[:-len(" (date line blanked)")]
         path = root / name
         if not path.is_file():
             print(f"MISSING {path}")
             problems += 1
             continue
         try:
-            actual = gds_digest(path) if blanked else md5(path)
+            actual = gds_digest(path) if blanked else spef_digest(path) if spef_blanked else md5(path)
         except (OSError, ValueError) as error:
             print(f"ERROR {path}: {error}")
             problems += 1
             continue
-        kind = "digest with date records blanked" if blanked else "md5"
+        kind = "digest with date records blanked" if blanked else "digest without the date line" if spef_blanked else "md5"
         if actual.startswith(expected):
             print(f"SAME    {expected:<32}  {name} ({kind})")
             same += 1
+        elif not blanked and not spef_blanked and name.endswith(".spef") and name in spef_digests:
+            actual = spef_digest(path)
+            if actual == spef_digests[name]:
+                print(f"SAME    {actual:<32}  {name} (md5 differs in the *DATE line; digest without it)")
+                same += 1
+            else:
+                print(f"DIFFERS {name} (digest without the date line): {actual}, reference {spef_digests[name]}")
+                problems += 1
         elif not blanked and name.endswith(".gds") and expected in digest_of_md5:
             try:
                 actual = gds_digest(path)
@@ -133,6 +146,17 @@ def check(reference, root):
     return 0 if verdict == "PASS" else 1
 
 
+def spef_digest(path):
+    # MD5 over every line but the *DATE line of the header, so that two
+    # extractions of one layout written at different times give one digest.
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="*", type=pathlib.Path, help="files to hash")
@@ -140,6 +164,8 @@ def main():
                         help="compare two GDS files record by record, date records aside")
     parser.add_argument("--gds-digest", nargs="*", type=pathlib.Path, default=[], metavar="GDS",
                         help="MD5 of a GDS file with its date records blanked")
+    parser.add_argument("--spef-digest", nargs="*", type=pathlib.Path, default=[], metavar="SPEF",
+                        help="MD5 of a SPEF file without its *DATE line")
     parser.add_argument("--check", type=pathlib.Path, metavar="REFERENCE",
                         help="compare the files that a reference hash file lists, under --root, with it")
     parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."),
@@ -159,6 +185,12 @@ def main():
             print(f"{gds_digest(path)}  {path} (date records blanked)")
         except (OSError, ValueError) as error:
             print(f"GDS ERROR {error}")
+            status = 1
+    for path in arguments.spef_digest:
+        try:
+            print(f"{spef_digest(path)}  {path} (date line blanked)")
+        except OSError as error:
+            print(f"SPEF ERROR {error}")
             status = 1
     for first, second in arguments.gds:
         try:

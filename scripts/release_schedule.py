@@ -22,8 +22,8 @@ import flow_budget  # noqa: E402
 # side, as the make's steps and the commands within them do.
 X_CHECKS = [("reset-xcheck", 0.1), ("reset-xcheck-netlist", 0.4), ("reset-xcheck-final", 0.8)]
 CHECKS = X_CHECKS + [("scan-shift", 3.2), ("timing-targets", 1.0), ("place-check", 1.0), ("check-views", 3.7)]
-# The four view sessions run side by side (R28: 1.1 to 1.3 minutes each).
-VIEWS = [("views", 1.3)]
+# The two corner sessions run side by side, then the two mode sessions (R28: 1.1 to 1.3 minutes each).
+VIEWS = [("views", 1.3), ("view-sdc", 1.3)]
 # Sign-off runs at four jobs: release 1.0 and 1.1 took 2,099 s and 1,974 s in R25 on four pinned cores;
 # the 2.x runs are taken as R32's run of the speed grade at four jobs on four cores, 2,026 s.
 SIGNOFF_J4 = 33.8

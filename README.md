@@ -11,7 +11,9 @@ Status: releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.
 derivative `mfc6` (commit `19cfe4a`, R25), are signed off. The release run R25 signed off all three
 builds from one `make signoff` of a fresh clone, with `signoff run --release` passing on each. Release
 2.1, the speed grade `mfc6_1100` at 1.1 GHz, is in progress: its first full pass gave SIGNOFF PASS with
-every own check (R28), and its release run is still to come.
+every own check (R28). `make signoff` now schedules its four builds by a memory budget (commits `80474dd`
+and `1ebe241`); its first run (R33) is not the release run, since it needed a fix during the run, and the
+release run is still to come.
 
 ![mfc after routing](runs/layout_final.png)
 
@@ -30,7 +32,7 @@ from `mfc6_1100/mfc6_pins.tcl`, which `scripts/write_pins.tcl` wrote from the da
 the pin placer runs. `signoff/mfc6_1100.toml` has its own mode tables and a `[frozen]` table that keeps
 ports, pins, pin order and outline against the final database of `mfc6`.
 
-The figures below are from commits `cd4ac1b` to `bd77ef1`, runs R26 to R31.
+The figures below are from commits `cd4ac1b` to `1ebe241`, runs R26 to R34.
 
 ![mfc6_1100 after routing](runs/layout_mfc6_1100.png)
 
@@ -53,9 +55,26 @@ Closed:
   netlist and views are hashed in `runs/hashes_mfc6.md5`, and its rows of `runs/signoff.csv` are renewed.
 - The hold ECO of the speed grade routes only changed nets, as that of `mfc6`: flow settings are now
   read through the files that a design's settings include.
-- `make signoff` builds 1.0 with the 1.1 ECO, `mfc6` and `mfc6_1100` side by side, with one route lock for
-  every step on a routed database and a memory lock that the heavy steps take alone
-  (`scripts/flow_lock.sh`), in a memory cgroup with a ceiling of 44 GiB (`scripts/memory_peak.py`).
+- `make signoff` schedules its builds by a memory budget of 44 GiB (`scripts/flow_budget.py`, plan
+  section Release): each step takes its measured peak times 1.05 plus 0.25 GiB, a step never measured
+  takes the whole budget, a route check of a hold ECO runs alone, and a later step passes a waiting one
+  only where it ends first or fits beside it. The peaks come from R28's logs and from R32
+  ([runs/32_step_peaks.rst](runs/32_step_peaks.rst)), which measured every other step in a memory cgroup
+  of its own. Each build is signed off once by `signoff run --release` at four jobs (15.26 GiB, so it
+  runs beside a detailed route), with its own checks beside it; three DRC draws and the comparison with
+  the reference builds (`make compare-builds`) are steps of the make. The make still runs in a memory
+  cgroup that fails it above 44 GiB. `make budget-test` shows a step held back and let through and the
+  make failing at a ceiling set too low, in CI (R34, [runs/34_ci_budget.rst](runs/34_ci_budget.rst)).
+  `scripts/release_schedule.py` estimates the make at 4.37 hours from the step times of R25, R27, R28,
+  R31 and R32.
+- R33 ([runs/33_release_schedule_run.rst](runs/33_release_schedule_run.rst)), the first `make signoff`
+  under the budget, from a fresh clone of `80474dd`: 238 minutes, cgroup peak 37.29 GiB (under 44), no step over its
+  share. SIGNOFF PASS with `--release` on all four configurations, every own check and both lock targets
+  passing, the three DRC draws passing, and every build equal to its reference (1.x against R15 and R25,
+  `mfc6` against R27, `mfc6_1100` against R28; GDS without date records, SPEF without its date line). It is
+  not the release run: the four view sessions started at once and the mode sessions did not find the SS
+  parasitics, so 1.x's views failed; the fix (`1ebe241`) was copied into the running clone before the 2.x
+  views and the 1.x steps were run again by hand in a cgroup of their own (peak 16.09 GiB).
 - CI carries the speed grade's line (R29, [runs/29_ci_speed_grade.rst](runs/29_ci_speed_grade.rst)).
 - The route checker's markers of `mfc6` are sorted and tested (R30, see Open for `mfc6` below): no real
   violation, so the speed grade needs no fix for them.
@@ -78,20 +97,17 @@ Closed:
 | scan | eight chains within one of each other | 1,179 or 1,180 flip-flops, shift simulated through all |
 | bench, coverage | locked bench at 909 ps, at least 90% | 15 of 15 runs, lines 540 of 540, branches 117 of 117 |
 | mutants (default draw) | sign-off's bars | 29 of 30 and 19 of 20; the two survivors of `mfc6` (verification notes) |
-| CI | near 20 minutes | 26 of 26 in 1,088 s and 1,123 s on four cores (R29) |
+| CI | near 20 minutes | 26 of 26 in 1,088 s and 1,123 s on four cores (R29); 27 of 27 in 1,852 s beside a make signoff on the other cores (R34) |
 
 Open for the speed grade:
 
-- The release run: one `make signoff` of the four builds from a fresh clone, `signoff run --release` on
-  its databases, further DRC draws, and the comparison of every build with R25, R27 and R28
-  (`runs/hashes_mfc6.md5`, `runs/hashes_mfc6_1100.md5`, GDS record by record).
-  The schedule estimate from R25's step times is 5.2 to 5.5 hours, over the aim of five; the memory
-  ceiling and the lock waits are not yet measured in one whole make. A start of it (R31,
-  [runs/31_signoff_schedule_start.rst](runs/31_signoff_schedule_start.rst)) ran as designed for 38
-  minutes, and showed the 2.x lines waiting 21 minutes behind release 1.0's detailed route, which holds
-  the memory lock alone.
-- No CI step judges a lock: a clean checkout has none beside it, so `make mfc6_1100-lock` judges nothing
-  there and fails. The lock of the speed grade is judged by `make signoff` beside the locked folder.
+- The release run: one `make signoff` of the four builds from a fresh clone of a landed commit, started
+  at a session's beginning, with every step passing and no change during the run. R33 was not that run
+  (see above).
+- Between two sessions of a hold stage the budget lets another build's detailed route or sign-off run
+  start, and the next route check, which runs alone, then waits for it (29 and 15 minutes in R33). The
+  estimate (4.37 hours) does not see such gaps.
+- The 1.x GDS and SPEF files have no reference hashes (R25 did not hash them); R33 compared the rest.
 - The two mutant survivors of `mfc6` stand for the speed grade, since its RTL is that of `mfc6`.
 - Hold at FF inside the block is +15.0 ps. The top should still time the block flat.
 - Setup margin at SS is +36.1 ps, on the reciprocal's first stage, whose launch clock behind the guide
@@ -326,7 +342,7 @@ a reason from a report, a review finding or a failing test. Release 1.1's change
 | `mfc6_1100/` | the speed grade's patch, flow settings and pin placement |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, view check; hold report by stage, layout picture, pin file writer, step locks, memory measurement, build hashes |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, view check; hold report by stage, layout picture, pin file writer, memory budget and its test, schedule estimate, memory measurement, build hashes |
 | `signoff/` | sign-off configurations of release 1.0, the ECO, `mfc6` and `mfc6_1100`, the shared part of the first three, and the locked limits |
 | `doc/` | specification, plan, design review, verification and integration notes (reStructuredText) |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
@@ -339,9 +355,12 @@ KLayout, Python 3 with pytest, and the `signoff` command, which is the project's
 The test command is `make ci` (it runs `.ci/run`): model tests, the bench, mutants and coverage through
 `signoff` for release 1.0, model tests, bench and mutants for the patched copy of release 1.1, model
 tests, bench, mutants, coverage and the four-state reset check for `mfc6`, bench, mutants and coverage for
-`mfc6_1100`, the four-state reset check of release 1.0, and for `mfc`, `mfc6` and `mfc6_1100` the flow
-through global placement with its checks and the early sign-off run on the placed database. It ends with a
-line `N passed, N failed` (26 steps, 1,088 s on four cores in R29).
+`mfc6_1100`, the four-state reset check of release 1.0, the test of the memory budget (`make
+budget-test`), and for `mfc`, `mfc6` and `mfc6_1100` the flow through global placement with its checks and
+the early sign-off run on the placed database. It ends with a line `N passed, N failed` (27 steps).
+The lock item runs in `make function` from the project's root: with a locked folder beside the checkout it
+compares the locked files (`PASS lock 3 of 3 items` in the CI run of R34), and without one `signoff` reports
+it not applicable, with nothing compared.
 
 | target | what it does |
 |---|---|
@@ -351,7 +370,9 @@ line `N passed, N failed` (26 steps, 1,088 s on four cores in R29).
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `hold`, `setup`, `final` | flow stages, each saved as a database; `hold` and `setup` are the ECOs on the routed block |
 | `make place-check` | constraints in each mode, macros, supply and the floorplan and scan targets |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC; fails on a missing or empty view |
-| `make signoff` | release 1.0 to GDS, the ECO and the hand-off views of release 1.1, `mfc6` and `mfc6_1100` to GDS and their views, each with the whole `signoff` run and every own check; the builds run side by side under the locks of `scripts/flow_lock.sh`, each at ten threads, in a memory cgroup (`build/release/memory.log`), with a log and verdict per step in `build/release` |
+| `make signoff` | release 1.0 to GDS, the ECO and the hand-off views of release 1.1, `mfc6` and `mfc6_1100` to GDS and their views, each signed off once by `signoff run --release` with every own check, three further DRC draws on the speed grade's GDS and the comparison of every build with its reference; the builds run side by side at ten threads each within a memory budget of 44 GiB (`scripts/flow_budget.py`, waits and step peaks in `build/locks`), in a memory cgroup that fails the make above 44 GiB (`build/release/memory.log`), with a log and verdict per step in `build/release` |
+| `make budget-test` | the budget and the ceiling on sleeping steps: a step held back while the budget is full and then let through, and `make signoff` failing at a ceiling set too low |
+| `make compare-builds` | every build against `runs/hashes_mfc.md5` (R15, R25), `runs/hashes_mfc6.md5` (R27) and `runs/hashes_mfc6_1100.md5` (R28), a GDS by its digest with the date records blanked |
 | `make design-signoff` | one design's views, `signoff` run, own checks, placement check and view check |
 | `make mfc6-source`, `make mfc6-TARGET` | the derivative's copy in `build/mfc6/src`, and any target above run there (for example `mfc6-place`, `mfc6-function`, `mfc6-design-signoff`) |
 | `make mfc6-lock` | the derivative's lock, judged from the project's root |
