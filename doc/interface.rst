@@ -29,10 +29,11 @@ port              dir  width  meaning
 ``scan_out``      out  8      scan chain outputs
 ================  ===  =====  ==========================================================
 
-The parameter ``LANES`` sets the number of candidate lanes and may be 4 to 6. The block is built with
-``LANES`` = 4, so lanes 0 to 3 exist. The beats keep their fields for six candidates. The references of
-candidates 4 and 5 are accepted with each pixel beat and never read, and their mask bits are cleared, so
-they never change a result. The line buffers are the same six macros for every value. The derivative
+The parameter ``LANES`` sets the number of candidate lanes and may be 4 to 6. At ``LANES`` = L,
+candidates 0 to L-1 are scored. The references of the others are never read and their mask bits are
+cleared. The block is built with ``LANES`` = 4, so lanes 0 to 3 exist. The beats keep their fields for six
+candidates. The references of candidates 4 and 5 are accepted with each pixel beat, so they never change a
+result. The line buffers are the same six macros for every value. The derivative
 ``mfc6`` is built with ``LANES`` = 6, and the last section gives where it differs.
 
 Cycle numbering
@@ -67,7 +68,7 @@ bits     field        legal range  value used when out of range
 23:16    width        10 to 128,   bit 0 is cleared first, then below 10 is used as 10 and
                       even         above 128 as 128
 39:24    rows         9 to 65535   below 9 is used as 9
-45:40    mask         any          bits 4 and 5 (candidates 4 and 5) are cleared
+45:40    mask         any          bits of candidates without a lane are cleared (4 and 5 at ``LANES`` = 4)
 255:46   reserved     not read
 =======  ===========  ===========  =========================================================
 
@@ -194,8 +195,8 @@ configuration beat while a stripe drains          becomes pending. Each slot car
                                                   its own stripe, so draining results keep their settings
 configuration beat in the first beats of a        pending until the next stripe starts. A later beat replaces
 stripe                                            it
-configuration beat during a stall                 accepted like any beat (into the skid if the port register
-                                                  is full), applied in stream order
+configuration beat during a stall                 accepted like any beat into the skid, applied in stream
+                                                  order
 reset while ``out_ready`` is low                  the reset reaches every stage. No stale result leaves after
                                                   ``out_ready`` rises
 pixel beat in the first cycle after reset         accepted, and dropped unless a configuration beat has
