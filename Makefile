@@ -28,6 +28,7 @@ include flow/eco.mk
 include flow/mfc6.mk
 include flow/mfc6_1100.mk
 include flow/backend.mk
+include flow/reset_eco.mk
 include scripts/checks.mk
 
 # SIGN-OFF
@@ -80,8 +81,8 @@ RELEASE ?= build/release
 RELEASE_CEILING ?= 44
 RELEASE_LOCKS ?= $(or $(FLOW_LOCKS),$(CURDIR)/build/locks)
 DRC_DRAWS := 1 2 3
-RELEASE_STEPS ?= mfc-final mfc eco mfc6-lock mfc6-final mfc6 mfc6_1100-lock mfc6_1100-final mfc6_1100 \
-	$(addprefix mfc6_1100-drc,$(DRC_DRAWS)) compare
+RELEASE_STEPS ?= mfc-final mfc-reset mfc6-lock mfc6-final mfc6-reset mfc6_1100-lock mfc6_1100-final mfc6_1100-reset \
+	reset-locks $(addprefix mfc6_1100-drc,$(DRC_DRAWS)) compare
 RELEASE_FLAGS ?= --release
 
 # Thread counts of the builds. Each build is compared byte for byte with a
@@ -123,12 +124,12 @@ needs_step = if grep -q '^PASS' $(RELEASE)/$(1).verdict; then $(2); else echo "n
 release_make = $(MAKE) --no-print-directory --jobs=1 FLOW_LOCKS=$(RELEASE_LOCKS) JOBS=$(RELEASE_JOBS) \
 	SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS) SIGNOFF_FLAGS=$(RELEASE_FLAGS)
 
-.PHONY: $(addprefix release-,$(RELEASE_STEPS))
+.PHONY: $(addprefix release-,$(RELEASE_STEPS)) release-mfc release-eco release-mfc6 release-mfc6_1100
 
 # Release 1.0, its 1.1 ECO and the 1.1 views first; then the sign-off of each
 # release, side by side.
 release-mfc-final:
-	@+$(call release_step,mfc-final,FLOW_BUDGET_PRIORITY=$(MFC_PRIORITY) $(release_make) views FLOW_THREADS=$(MFC_THREADS))
+	@+$(call release_step,mfc-final,FLOW_BUDGET_PRIORITY=$(MFC_PRIORITY) $(release_make) eco FLOW_THREADS=$(MFC_THREADS))
 
 release-mfc: release-mfc-final
 	@+$(call release_step,mfc,$(call needs_step,mfc-final,FLOW_BUDGET_PRIORITY=$(MFC_PRIORITY) \
@@ -140,6 +141,28 @@ release-eco: release-mfc-final
 
 release-mfc6-lock release-mfc6_1100-lock: release-%-lock:
 	@+$(call release_step,$*-lock,$(release_make) $*-lock)
+
+release-reset-locks:
+	@+$(call release_step,reset-locks,$(release_make) reset-locks)
+
+# THE DELIVERED BUILDS
+# Each takes the reset ECO on its final database (flow/reset_eco.mk) and is
+# signed off once, with its views, own checks and view check. The release 1.0
+# build of mfc goes only as far as the 1.1 ECO, which the reset ECO starts
+# from. The steps above that sign off the builds before the reset ECO stay
+# for a run by hand, and are not in RELEASE_STEPS.
+release-mfc-reset: release-mfc-final
+	@+$(call release_step,mfc-reset,$(call needs_step,mfc-final,FLOW_BUDGET_PRIORITY=$(MFC_PRIORITY) \
+	  $(release_make) reset-eco reset-signoff FLOW_THREADS=$(MFC_THREADS)))
+
+release-mfc6-reset: release-mfc6-final
+	@+$(call release_step,mfc6-reset,$(call needs_step,mfc6-final,FLOW_BUDGET_PRIORITY=$(MFC6_PRIORITY) \
+	  $(release_make) mfc6-reset-eco mfc6-reset-signoff FLOW_THREADS=$(MFC6_THREADS)))
+
+release-mfc6_1100-reset: release-mfc6_1100-final release-mfc6-final
+	@+$(call release_step,mfc6_1100-reset,$(call needs_step,mfc6-final,$(call needs_step,mfc6_1100-final,\
+	  FLOW_BUDGET_PRIORITY=$(MFC6_1100_PRIORITY) $(release_make) mfc6_1100-reset-eco mfc6_1100-reset-signoff \
+	  FLOW_THREADS=$(MFC6_1100_THREADS))))
 
 release-mfc6-final:
 	@+$(call release_step,mfc6-final,FLOW_BUDGET_PRIORITY=$(MFC6_PRIORITY) $(release_make) mfc6-final \
@@ -157,14 +180,16 @@ release-mfc6_1100: release-mfc6_1100-final release-mfc6-final
 	@+$(call release_step,mfc6_1100,$(call needs_step,mfc6-final,$(call needs_step,mfc6_1100-final,\
 	  FLOW_BUDGET_PRIORITY=$(MFC6_1100_PRIORITY) $(release_make) mfc6_1100-design-signoff FLOW_THREADS=$(MFC6_1100_THREADS))))
 
-# The draws start once both 2.x builds have their final stage, so that no
-# draw of about 50 minutes holds a share while a route check of either hold
-# ECO, which runs alone, waits for it.
-$(addprefix release-mfc6_1100-drc,$(DRC_DRAWS)): release-mfc6_1100-drc%: release-mfc6_1100-final release-mfc6-final
-	@+$(call release_step,mfc6_1100-drc$*,$(call needs_step,mfc6-final,$(call needs_step,mfc6_1100-final,\
-	  FLOW_BUDGET_PRIORITY=$(DRC_PRIORITY) $(release_make) -o mfc6_1100-source mfc6_1100-drc-draw SEED=$*)))
+# The draws run on the speed grade's GDS after its reset ECO, once both 2.x
+# builds have their final stage, so that no draw of about 50 minutes holds a
+# share while a route check of either hold ECO, which runs alone, waits for
+# it.
+$(addprefix release-mfc6_1100-drc,$(DRC_DRAWS)): release-mfc6_1100-drc%: release-mfc6_1100-reset release-mfc6-final
+	@+$(call release_step,mfc6_1100-drc$*,$(call needs_step,mfc6-final,$(call needs_step,mfc6_1100-reset,\
+	  FLOW_BUDGET_PRIORITY=$(DRC_PRIORITY) $(release_make) -o mfc6_1100-source -o mfc6_1100-reset-source \
+	  mfc6_1100-reset-drc-draw SEED=$*)))
 
-release-compare: release-eco release-mfc6 release-mfc6_1100
+release-compare: release-mfc-reset release-mfc6-reset release-mfc6_1100-reset
 	@+$(call release_step,compare,$(release_make) compare-builds)
 
 # A step that only takes memory, for the test of the budget and the ceiling

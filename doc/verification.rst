@@ -15,7 +15,7 @@ its own timing (input bubbles, ready patterns, resets), and checks every cycle:
 
 - every result bit-exact and in order, with none lost, repeated or extra,
 - ``out_valid`` only when ``out_ready`` was high two cycles before, and ``out_data`` held while
-  ``out_valid`` is low,
+  ``out_valid`` is low, through a reset and the cycles after it until the next result is shown,
 - ``in_tready`` as the specification states it, and both ``in_tready`` and ``out_valid`` low during the
   internal reset,
 - the end-of-stripe bit against the geometry of the configuration beats it sent,
@@ -217,3 +217,39 @@ the section on ``mfc6`` above: the carry-save bit of lane 2 at ``rtl/mfc_lane.sv
 pair's copy of ``pass2_bank_s23`` inverted. Neither can be seen at the ports, so no bench change would catch
 them. The four-state reset check passed on the RTL, the synthesised netlist and the final netlist, and the
 scan shift check passed through all eight chains of the final database.
+
+Reset ECO
+---------
+
+The interface specification keeps ``out_data`` at the last result shown while ``out_valid`` is low, with
+no exception for a reset. The result register of releases 1.0 and 1.1 and of ``mfc6`` loaded whenever
+stage 30 moved on, also at the edge at which ``rst_n`` was low and at the end of the first cycle of the
+internal reset, so ``out_data`` took two results that the reset discards. The bench's hold check now lasts
+through a reset, and ``eco/reset_hold.patch`` brings the RTL change and a run that starts resets while
+results leave:
+
+================================  =======================================================================
+bench run                         what it adds
+================================  =======================================================================
+``test=reset_on_result``          valid and ready always high; in the cases ``reset_before`` and
+                                  ``reset_after`` a reset of one cycle and then one of two cycles, each
+                                  starting in a cycle in which a result leaves and ``out_ready`` was high
+                                  the cycle before; it fails unless both resets started so
+================================  =======================================================================
+
+The patch gates the result register with the enable of ``out_valid``, ``load & rst_n & !reset_active``.
+It applies to the sources of release 1.1 and, unchanged, to those of ``mfc6`` and so of the speed grade.
+The release 1.0 sources keep the fault.
+
+Seen in runs R35 (``runs/35_reset_eco.rst``):
+
+- On the release 1.1 sources with the patch's bench and design file but the old RTL, ``signoff run
+  signoff/mfc_eco.toml --only bench`` failed ``test=reset_on_result`` alone (15 of 16 items): ``out_data
+  changed to 000319b5 with out_valid low, but the last result shown is 00021ceb`` in the cycle after the
+  one-cycle reset.
+- With the patch, all 13 runs passed on the release 1.1 sources and on the sources of ``mfc6`` (Icarus,
+  by hand, with a behavioural clock gate).
+- Two hand-made faults of the new enable were each caught by ``test=reset_on_result`` (Icarus, by hand),
+  with ``rst_n`` low in cycle 558: with the ``rst_n`` term left out, ``out_data`` changed in cycle 559,
+  the internal reset's cycle; with the ``reset_active`` term left out, it changed in cycle 560.
+

@@ -104,7 +104,7 @@ final: $(FLOW_RESULTS)/6_final.gds
 # GDS, abstract, Liberty and SPEF at SS and FF, netlist and SDC by mode of
 # the routed block, each timing view from a session with one corner. The
 # two corner sessions run side by side, each within its share of the
-# budget, and then the two mode sessions, which read the SS parasitics that
+# budget, and then the three mode sessions, which read the SS parasitics that
 # the first wrote. The SDC
 # of a mode is written from constraints/ in a session with both corners,
 # since its one reference pin must serve both. The database and the GDS can
@@ -114,7 +114,13 @@ VIEWS := build/views
 VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_ss.spef $(TOP)_ff.spef \
-	$(TOP)_func.sdc $(TOP)_shift.sdc
+	$(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_scan_enable.sdc
+# The mode sessions read the clock gates' Liberty as repaired for shift mode
+# (scripts/icg_liberty.py), so that the reference pin of each mode is chosen
+# among all the registers, as sign-off times them.
+VIEW_LIBERTY := build/views_liberty
+ICG_LIBERTY_SOURCES = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 .PHONY: views
 views: $(VIEW_DB) $(VIEW_GDS)
@@ -128,9 +134,10 @@ views: $(VIEW_DB) $(VIEW_GDS)
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
+	$(PYTHON) scripts/icg_liberty.py --output $(VIEW_LIBERTY) $(ICG_LIBERTY_SOURCES)
 	status=0; pids=""; \
-	for mode in func shift; do \
-	  MFC_VIEW_MODE=$$mode MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) \
+	for mode in func shift scan_enable; do \
+	  MFC_VIEW_MODE=$$mode MFC_VIEW_FOLDER=$(VIEWS) MFC_VIEW_DB=$(VIEW_DB) MFC_VIEW_LIBERTY_FOLDER=$(VIEW_LIBERTY) \
 	    $(call budget,view-sdc) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/view_sdc.tcl \
 	    > $(VIEWS)/view_sdc_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \

@@ -2,7 +2,7 @@
 # The saturation flag is a change to the released block. Its RTL, model,
 # vector and test changes stay a patch, applied to a copy of the project, so
 # that the sources above still build and sign off release 1.0.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/saturation.patch
 ECO_SOURCE := build/eco/src
 ECO_WORK := build/eco/work
 

@@ -1,20 +1,26 @@
 set mode $::env(MFC_VIEW_MODE)
 set out $::env(MFC_VIEW_FOLDER)
-set source_sdc constraints/mfc_$mode.sdc
+# The scan-enable mode is the functional constraints with scan enable free.
+set source_sdc constraints/mfc_[expr {$mode eq "scan_enable" ? "func" : $mode}].sdc
 set handle [open $source_sdc]
 set text [read $handle]
 close $handle
 
 # The top sets none of the flow's switches, so the view is the reading of
-# constraints/ with every switch that the file tests left unset.
+# constraints/ with every switch that the file tests left unset, apart from
+# the scan-enable mode's own.
 foreach {match name} [regexp -all -inline {::env\((\w+)\)} $text] {
   unset -nocomplain ::env($name)
+}
+if {$mode eq "scan_enable"} {
+  set ::env(MFC_SCAN_ENABLE_FREE) 1
 }
 
 # LIBRARIES
 # Both corners in one session, so that at_mean_arrival names the register
 # nearest the mean arrival at SS and FF together.
 source flow/libraries.tcl
+source flow/icg_liberty.tcl
 define_corners ss ff
 mfc_read_libraries SS ss
 mfc_read_libraries FF ff
@@ -55,7 +61,7 @@ puts "mean_clock_arrival $clock: $means"
 # VIEW SDC
 # Commands are taken whole. The procedure file, the driving cell and the
 # explanation above either of them are left out, a switch block is replaced
-# by the branch taken without the switch, and the budgets name the pin.
+# by the branch that the mode takes, and the budgets name the pin.
 proc commands_of {text} {
   set commands {}
   set buffer ""

@@ -12,7 +12,7 @@ import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VIEW_NAMES = ["{}.gds", "{}.lef", "{}.v", "{}_ss.lib", "{}_ff.lib", "{}_ss.spef", "{}_ff.spef",
-              "{}_func.sdc", "{}_shift.sdc"]
+              "{}_func.sdc", "{}_shift.sdc", "{}_scan_enable.sdc"]
 TOP = "mfc"
 CORNERS = ["ss", "ff"]
 
@@ -69,7 +69,16 @@ EXPLAINED = {
 # Each mode's view SDC is timed on the routed block beside the same mode's
 # constraints as sign-off reads them, at both corners. The top adds the
 # driving cell that the integration notes give.
-MODES = ["func", "shift"]
+# The scan-enable mode is the functional constraints with scan enable free,
+# which times the paths from scan_en over their multicycle path.
+MODES = ["func", "shift", "scan_enable"]
+# In every mode each register must be clocked. With scan enable at 1 the
+# kit's Liberty of the clock gates passes no rising edge, so the sessions
+# read the copies of scripts/icg_liberty.py, as the integration notes tell
+# the top to (--stock-liberty reads the kit's own, to see the check fail).
+SEQ_LIBERTY = [os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM",
+                            f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib")
+               for vt in ("LVT", "RVT", "SLVT") for corner in ("SS", "FF")]
 TOP_DRIVER = "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]"
 SDC_FORBIDDEN = [
     (r"\bsource\b", "sources a file"),
@@ -292,8 +301,12 @@ def budget(bit, budgets):
     return None
 
 
-def run_session(views, work, kind, mode, corner, timeout):
-    environment = dict(os.environ, MFC_VIEW_TOP=TOP, MFC_VIEW_KIND=kind, MFC_VIEW_MODE=mode or "", MFC_VIEW_CORNER=corner,
+def run_session(views, work, kind, mode, corner, timeout, liberty):
+    environment = dict(os.environ)
+    environment.pop("MFC_VIEW_LIBERTY_FOLDER", None)
+    if liberty:
+        environment["MFC_VIEW_LIBERTY_FOLDER"] = liberty
+    environment = dict(environment, MFC_VIEW_TOP=TOP, MFC_VIEW_KIND=kind, MFC_VIEW_MODE=mode or "", MFC_VIEW_CORNER=corner,
                        MFC_VIEW_FOLDER=os.path.abspath(views), MFC_VIEW_WORK=work, MFC_VIEW_DRIVER=TOP_DRIVER)
     log = os.path.join(work, f"{kind}_{mode}_{corner}.log" if mode else f"{kind}_{corner}.log")
     tool = "openroad" if kind == "constraints" else "sta"
@@ -442,6 +455,11 @@ def compare_sdc(mode, corner, sessions, report):
     # Reference pin
     unreferenced = view["figures"].get("unreferenced_delays")
     references = view["references"]
+    for kind, session in (("view SDC", view), ("constraints", constraints)):
+        pins = session["figures"].get("register_clock_pins")
+        unclocked = session["figures"].get("unclocked_registers")
+        report.check(pins is not None and pins > 0 and unclocked == 0,
+                     f"{label} {kind}: {unclocked} of {pins} registers without a rising clock edge")
     report.check(unreferenced == 0 and len(references) == 1,
                  f"{label} view SDC: {len(references)} reference pins, {unreferenced} port delays without one"
                  + (f" ({', '.join(references)})" if references else ""))
@@ -499,6 +517,8 @@ def main():
     parser.add_argument("--work", default=None)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--stock-liberty", action="store_true",
+                        help="read the kit's Liberty of the clock gates as it is")
     arguments = parser.parse_args()
     TOP = arguments.top
     OUTLINE_UM = tuple(arguments.outline)
@@ -531,6 +551,17 @@ def main():
     work = os.path.abspath(work)
     write_top(work, ports)
     report.note(f"top netlist, constraints and logs in {work}")
+    liberty = None
+    if arguments.stock_liberty:
+        report.note("clock gates: the kit's Liberty as it is")
+    else:
+        liberty = os.path.join(work, "liberty")
+        written = subprocess.run([sys.executable, os.path.join(ROOT, "scripts/icg_liberty.py"), "--output", liberty]
+                                 + SEQ_LIBERTY, capture_output=True, text=True)
+        report.check(written.returncode == 0, f"clock gates' Liberty repaired for shift mode in {liberty}: "
+                     f"exit {written.returncode}")
+        for line in (written.stdout + written.stderr).splitlines():
+            report.note(line)
     for mode in MODES:
         check_sdc_text(views, mode, report)
     needs = {"model": TOP + "_{}.lib", "routed": TOP + "_{}.spef"}
@@ -539,7 +570,7 @@ def main():
     jobs += [("sdc", mode, corner) for _, mode, corner in jobs]
     jobs += [(kind, None, corner) for corner in CORNERS for kind in needs if needs[kind].format(corner) not in missing]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda job: run_session(views, work, *job, arguments.timeout), jobs))
+        results = list(pool.map(lambda job: run_session(views, work, *job, arguments.timeout, liberty), jobs))
 
     sessions, mode_sessions = {}, {}
     for kind, mode, corner, code, log in results:

@@ -13,9 +13,9 @@ proc fail {text} {
 # LIBRARIES
 # The constraints are timed in OpenROAD, as sign-off times them, because
 # at_mean_arrival leaves the SRAM macros out of the mean only where it finds
-# them in the OpenROAD database. In shift mode, where the rising clock edge
-# reaches only nine flip-flops and the six SRAMs, this moves the mean by 10 ps.
-# The netlist is linked there through the kit's LEF.
+# them in the OpenROAD database. The netlist is linked there through the kit's
+# LEF. The clock gates' Liberty is the copy repaired for shift mode where
+# MFC_VIEW_LIBERTY_FOLDER names one (flow/icg_liberty.tcl).
 if {$kind eq "constraints"} {
   set platform $::env(FLOW_HOME)/platforms/asap7
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -31,6 +31,7 @@ if {$kind eq "model"} {
   read_liberty $views/${block_name}_$corner.lib
 } else {
   source [file join [file dirname [file dirname [file normalize [info script]]]] flow/libraries.tcl]
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow/icg_liberty.tcl]
   mfc_read_libraries $library_corner
   read_verilog $views/$block_name.v
 }
@@ -160,8 +161,14 @@ if {$kind in {constraints sdc}} {
   if {$kind eq "constraints"} {
     read_spef $views/${block_name}_$corner.spef
     set ::clock_tree_built 1
-    if {[catch {read_sdc $root/constraints/mfc_$mode.sdc} message]} {
-      fail "read_sdc constraints/mfc_$mode.sdc: $message"
+    # The scan-enable mode is the functional constraints with scan enable free.
+    set source_mode $mode
+    if {$mode eq "scan_enable"} {
+      set source_mode func
+      set ::env(MFC_SCAN_ENABLE_FREE) 1
+    }
+    if {[catch {read_sdc $root/constraints/mfc_$source_mode.sdc} message]} {
+      fail "read_sdc constraints/mfc_$source_mode.sdc: $message"
     }
     set_propagated_clock [all_clocks]
     puts "FIGURE_VALUE mean_arrival [mean_clock_arrival clk]"
@@ -188,6 +195,18 @@ if {$kind in {constraints sdc}} {
   puts "FIGURE_VALUE total_setup_slack [total_negative_slack -max]"
   puts "FIGURE_VALUE total_hold_slack [total_negative_slack -min]"
   puts "FIGURE unreferenced_delays $unreferenced"
+  # Every register is rising-edge triggered, so one whose clock pin has no
+  # rising arrival is unclocked in this mode.
+  set clock_pins [all_registers -clock_pins]
+  set unclocked 0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20} {
+      incr unclocked
+    }
+  }
+  puts "FIGURE register_clock_pins [llength $clock_pins]"
+  puts "FIGURE unclocked_registers $unclocked"
   puts "FIGURE reference_pins [dict size $references]"
   foreach name [dict keys $references] {
     set pin [get_pins $name]

@@ -26,10 +26,13 @@ def clock(seconds):
 
 
 def build_of(folder):
+    # A copy of the reset ECO lies in its build's work folder (build/reset/src
+    # of the build's tree), that of mfc in the project's own build folder.
+    reset = "/reset/src" in folder
     for name in ("mfc6_1100", "mfc6", "eco"):
-        if f"/{name}/src" in folder:
-            return name
-    return "mfc"
+        if f"/{name}/src" in folder or f"/{name}/work/" in folder:
+            return name + ("-reset" if reset else "")
+    return "mfc-reset" if reset else "mfc"
 
 
 def main():

@@ -10,6 +10,16 @@ sdc = ["constraints/mfc_func.sdc"]
 name = "shift"
 sdc = ["constraints/mfc_shift.sdc"]
 
+# The functional constraints with scan enable free, so that the paths from
+# scan_en to the scan enables of the flip-flops and the test enables of the
+# clock gates are timed over their ten cycles for setup and nine for hold
+# (the multicycle path of constraints/mfc_func.sdc; the scan shift check
+# asserts that scan_en changes within 0.5 ns of a rising edge).
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/mfc_func.sdc"]
+vars = { MFC_SCAN_ENABLE_FREE = "1" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
