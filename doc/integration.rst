@@ -8,11 +8,11 @@ sizes and budgets are derived in the implementation plan.
 Views
 -----
 
-``make signoff`` builds the block from a clean checkout, signs off release 1.0 and the release 1.1 ECO on
-it, and writes the hand-off views into ``build/views`` from the ECO's final database. Each timing view comes
-from a session with only its own corner loaded, so the fast view carries fast clock-to-output delays.
-``make check-views`` reads the views as the top-level flow will (``runs/11_view_check.rst``,
-``runs/13_view_sdc.rst``).
+``make signoff`` builds the block from a clean checkout: release 1.0, the release 1.1 ECO on it and the
+reset ECO on that (section Changes in release 2.2). The hand-off views come from the reset ECO's final
+database, in ``build/reset/work/views``. Each timing view comes from a session with only its own corner
+loaded, so the fast view carries fast clock-to-output delays. ``make check-views`` reads the views as the
+top-level flow will (``runs/11_view_check.rst``, ``runs/13_view_sdc.rst``).
 
 ================================  ==========================================================================
 file                              contents
@@ -25,6 +25,7 @@ file                              contents
                                   decap and tap cells
 ``mfc_func.sdc``                  functional mode, 1.0 GHz
 ``mfc_shift.sdc``                 scan shift mode, 100 MHz
+``mfc_scan_enable.sdc``           functional mode with ``scan_en`` free, for the paths from ``scan_en``
 ================================  ==========================================================================
 
 The SDC files are written by ``make views`` from the block's constraints, one file for each mode that
@@ -32,6 +33,20 @@ serves both corners. They source no file and read no environment variable, and t
 ``mfc.v`` and of the kit's libraries, so a plain OpenSTA session with the views reads them as they are. The
 SDC files delivered with release 1.0 called a procedure file of the sign-off command instead, and should be
 replaced by ones written by ``make views``.
+
+Shift mode and the clock gates' Liberty: in the kit's Liberty of the integrated clock gates
+(``ICGx*_ASAP7_75t_*`` in the ``asap7sc7p5t_SEQ_*`` files), the ``CLK`` to ``GCLK`` timing group that
+carries the clock while the gate is open is a falling-only arc with ``when : "(ENA) + (!ENA * SE)"``,
+beside an unconditional arc with both edges. ``mfc_shift.sdc`` holds ``scan_en``, the test enable of every
+clock gate, at 1, which makes that condition always true, and OpenSTA then passes no rising edge through
+any clock gate: only the nine flip-flops outside the gates and the six SRAMs are clocked, and the scan
+chains, ``scan_in`` to the first flip-flop and the last flip-flop to ``scan_out`` go untimed. Before
+timing shift mode, the top must read copies of those Liberty files in which each such timing group of a
+clock gate's output pin has lost its ``when`` and ``sdf_cond`` lines, every other line kept.
+``scripts/icg_liberty.py`` writes these copies (ten timing groups in each file), and ``make views`` writes
+the view SDC files, and ``make check-views`` times them, with the copies read, so that every register is
+clocked in every mode. The sign-off command makes the same repair in its own copy. The functional and
+scan-enable modes hold ``scan_en`` at 0 or leave it free, where the copies and the kit's files time alike.
 
 Changes in release 1.1
 ----------------------
@@ -73,8 +88,10 @@ Power
 -----
 
 The block's static drop is measured with its M9 straps as ideal sources, at the workload activity and
-3 mW for each SRAM macro. It is 1.22% (8.5 mV) at 70.3 mW in runs R12 and R15, so the top-level grid up to those
-straps may drop at most 1.78% more, since the sum must stay within the 3% limit of each rail. The top should strap M9 along the block's straps, or land
+3 mW for each SRAM macro. The block keeps its own drop at or below 1.22% of the supply, a limit that its
+sign-off enforces for ``mfc``, ``mfc6`` and ``mfc6_1100`` alike, so the top-level grid up to those straps
+may drop at most 1.78% more, since the sum must stay within the 3% limit of each rail. The drop of ``mfc``
+is 1.22% (8.5 mV) at 70.3 mW in runs R12 and R15. The top should strap M9 along the block's straps, or land
 bumps on them, rather than feed the block from its edges.
 
 Clock
@@ -113,6 +130,12 @@ chain inverts once for each flip-flop (the scan flip-flop has only an inverted o
 shift and is also the test enable of every clock gate. It must change only while the clock runs at the
 100 MHz shift rate, within 0.5 ns of a rising edge, since the paths from ``scan_en`` are timed over one
 shift period. In functional operation ``scan_en`` must be tied or held low.
+
+The paths from ``scan_en`` to the scan enable of every scan flip-flop and the test enable of every clock
+gate are timed in the scan-enable mode, ``mfc_scan_enable.sdc``: the functional constraints with
+``scan_en`` free and ``set_multicycle_path -setup 10`` and ``-hold 9`` from ``scan_en``, one shift period.
+The top times them with that file, or with ``mfc_func.sdc`` in which the case analysis on ``scan_en`` is
+replaced by those two commands. Sign-off times this mode at SS, TT and FF on every delivered build.
 
 Port budgets
 ------------

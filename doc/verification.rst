@@ -225,31 +225,32 @@ The interface specification keeps ``out_data`` at the last result shown while ``
 no exception for a reset. The result register of releases 1.0 and 1.1 and of ``mfc6`` loaded whenever
 stage 30 moved on, also at the edge at which ``rst_n`` was low and at the end of the first cycle of the
 internal reset, so ``out_data`` took two results that the reset discards. The bench's hold check now lasts
-through a reset, and ``eco/reset_hold.patch`` brings the RTL change and a run that starts resets while
-results leave:
+through a reset, and ``eco/reset_hold.patch`` brings the RTL change and resets that start while results
+leave. The sign-off command takes at most twelve runs, which the release 1.1 sources already have, so the
+resets extend ``test=reset``:
 
 ================================  =======================================================================
 bench run                         what it adds
 ================================  =======================================================================
-``test=reset_on_result``          valid and ready always high; in the cases ``reset_before`` and
-                                  ``reset_after`` a reset of one cycle and then one of two cycles, each
-                                  starting in a cycle in which a result leaves and ``out_ready`` was high
-                                  the cycle before; it fails unless both resets started so
+``test=reset``                    after its four resets, two more stripes with ``out_ready`` always high
+                                  and no input bubbles, ended by a reset of one cycle and then one of two
+                                  cycles, each starting in a cycle in which a result leaves and
+                                  ``out_ready`` was high the cycle before; it fails unless both resets
+                                  started so
 ================================  =======================================================================
 
 The patch gates the result register with the enable of ``out_valid``, ``load & rst_n & !reset_active``.
 It applies to the sources of release 1.1 and, unchanged, to those of ``mfc6`` and so of the speed grade.
 The release 1.0 sources keep the fault.
 
-Seen in runs R35 (``runs/35_reset_eco.rst``):
+Seen in run R35 (``runs/35_reset_eco.rst``):
 
-- On the release 1.1 sources with the patch's bench and design file but the old RTL, ``signoff run
-  signoff/mfc_eco.toml --only bench`` failed ``test=reset_on_result`` alone (15 of 16 items): ``out_data
-  changed to 000319b5 with out_valid low, but the last result shown is 00021ceb`` in the cycle after the
-  one-cycle reset.
-- With the patch, all 13 runs passed on the release 1.1 sources and on the sources of ``mfc6`` (Icarus,
-  by hand, with a behavioural clock gate).
-- Two hand-made faults of the new enable were each caught by ``test=reset_on_result`` (Icarus, by hand),
-  with ``rst_n`` low in cycle 558: with the ``rst_n`` term left out, ``out_data`` changed in cycle 559,
-  the internal reset's cycle; with the ``reset_active`` term left out, it changed in cycle 560.
-
+- On the release 1.1 sources with the patch's bench but the old RTL, ``test=reset`` failed at the
+  one-cycle reset (rst_n low in cycle 3474): ``out_data changed to 000319b5 with out_valid low, but the
+  last result shown is 00021ceb`` in cycle 3475, and again with the next discarded result in cycle 3476
+  (Icarus, by hand, with a behavioural clock gate).
+- With the patch, the bench passed on the release 1.1 sources and on those of ``mfc6``, the same way, and
+  in the sign-off runs of the three delivered builds (below).
+- Two hand-made faults of the new enable were each caught by ``test=reset`` at the one-cycle reset
+  (Icarus, by hand): with the ``rst_n`` term left out, ``out_data`` changed in cycle 3475, the internal
+  reset's cycle; with the ``reset_active`` term left out, it changed in cycle 3476.
