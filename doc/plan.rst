@@ -456,10 +456,19 @@ a little more than the 10% of power, and stays within the 1.22% that leaves the 
 Release
 ~~~~~~~
 
-From release 2.1 ``make signoff`` rebuilds and signs off four builds: 1.0 with the 1.1 ECO, ``mfc6`` and
+From release 2.1 ``make signoff`` rebuilds four builds: 1.0 with the 1.1 ECO, ``mfc6`` and
 ``mfc6_1100``, and runs three further DRC draws on the speed grade's GDS and the comparison of every build
 with its reference. In sequence the builds take about 6.5 hours, so they run side by side, each at a fixed
 ten threads.
+
+From release 2.2 the make signs off the three delivered builds, each after the reset ECO on its final
+database (``flow/reset_eco.mk``): release 1.1 of ``mfc``, ``mfc6`` and ``mfc6_1100``. The steps
+``mfc-reset``, ``mfc6-reset`` and ``mfc6_1100-reset`` run the ECO, the views, the sign-off run, the own
+checks and the view check of each, ``reset-locks`` the lock item of the three configurations, and the DRC
+draws run on the speed grade's GDS after its ECO. Releases 1.0 and 1.1 and the 2.x builds before the ECO
+are still rebuilt and compared with their references, and no longer signed off in the make; their steps
+stay in the ``Makefile`` for a run by hand. The make in this form has not been run end to end, and the
+estimate below is that of the release 2.1 form; R35 ran its steps as separate makes (run record).
 
 The first schedule (R27, R28, R31) put every step on a routed database under one route lock, and the
 heavy ones under a memory lock that they held alone. R31 showed its cost: both 2.x global routes (2.7 GB)

@@ -45,7 +45,7 @@ reset-source:
 # Make in the copy, with the build's top, settings and flow variant, and the
 # ECO's database as the one that the views, own checks and sign-off read.
 RESET_DB := build/orfs/results/asap7/$(TOP)/reset/6_final.odb
-RESET_MAKE := $(MAKE) --no-print-directory -C $(RESET_SOURCE) TOP=$(TOP) CONFIG=$(RESET_CONFIG) \
+RESET_MAKE = $(MAKE) --no-print-directory -C $(RESET_SOURCE) TOP=$(TOP) CONFIG=$(RESET_CONFIG) \
 	FLOW_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) FLOW_THREADS=$(FLOW_THREADS) JOBS=$(JOBS) \
 	VIEW_DB=$(RESET_DB) VIEW_GDS=$(RESET_DB:.odb=.gds) VIEW_OUTLINE='$(VIEW_OUTLINE)' \
 	XCHECK_FINAL=$(RESET_DB:.odb=.v) SCAN_DATABASE=$(RESET_DB) TIMING_DATABASE=$(RESET_DB)

@@ -555,8 +555,10 @@ def main():
     if arguments.stock_liberty:
         report.note("clock gates: the kit's Liberty as it is")
     else:
+        # This script runs in openroad -python, so the copies are written by
+        # the system's Python.
         liberty = os.path.join(work, "liberty")
-        written = subprocess.run([sys.executable, os.path.join(ROOT, "scripts/icg_liberty.py"), "--output", liberty]
+        written = subprocess.run(["python3", os.path.join(ROOT, "scripts/icg_liberty.py"), "--output", liberty]
                                  + SEQ_LIBERTY, capture_output=True, text=True)
         report.check(written.returncode == 0, f"clock gates' Liberty repaired for shift mode in {liberty}: "
                      f"exit {written.returncode}")

@@ -49,6 +49,40 @@ name = "scan_enable"
 sdc = ["constraints/mfc_func.sdc"]
 vars = { MFC_SCAN_ENABLE_FREE = "1" }
 
+# LIMITS OF THE SCAN-ENABLE MODE
+# The locked limits name the functional and shift modes. The scan-enable
+# mode is the functional constraints with scan enable free, so its clock and
+# port entries are those of the functional mode, stated here for it.
+[[timing.clock]]
+name = "clk"
+modes = ["scan_enable"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "in_*"
+modes = ["scan_enable"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["scan_enable"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_enable"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

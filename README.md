@@ -7,13 +7,11 @@ cost. It is hardened as one block on ASAP7 at 1.0 GHz with six fakeram7_64x256 l
 candidate lanes (`LANES` = 4, set at trial synthesis), and handed to the top level as routed GDS, LEF,
 SS/FF Liberty, netlist, SPEF and SDC.
 
-Status: releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.0, the six-lane
-derivative `mfc6` (commit `19cfe4a`, R25), are signed off. The release run R25 signed off all three
-builds from one `make signoff` of a fresh clone, with `signoff run --release` passing on each. Release
-2.1, the speed grade `mfc6_1100` at 1.1 GHz, is in progress: its first full pass gave SIGNOFF PASS with
-every own check (R28). `make signoff` now schedules its four builds by a memory budget (commits `80474dd`
-and `1ebe241`); its first run (R33) is not the release run, since it needed a fix during the run, and the
-release run is still to come.
+Status: release 2.2 delivers the three builds `mfc` (release 1.1), `mfc6` and the speed grade `mfc6_1100`,
+each with the reset ECO, which keeps `out_data` at the last result shown through a reset. Their figures
+come from run R35 of commit @COMMIT@ ([runs/35_reset_eco.rst](runs/35_reset_eco.rst)); what is closed and
+open is under Release 2.2. Releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.0
+(commit `19cfe4a`, R25) were signed off before the reset fault was known and keep it.
 
 ![mfc after routing](runs/layout_final.png)
 
@@ -21,7 +19,51 @@ Macros (dark) sit on the north and south core edges, the second-pass pairs face 
 ingress pins are on the west edge, egress and scan pins on the east edge, clock and reset on the south.
 Blue cells are logic, green cells are scan flip-flops. The picture is of the release 1.1 database of run R15.
 
-## Release 2.1: speed grade mfc6_1100 (in progress)
+## Release 2.2: reset ECO on every delivered build
+
+The interface specification (section Flow control) keeps `out_data` at the last result shown while
+`out_valid` is low. The result register of releases 1.0, 1.1 and 2.0 loaded whenever stage 30 moved on,
+also at the edge at which `rst_n` was low and at the end of the first cycle of the internal reset, so
+`out_data` took two results that the reset discards. Release 2.2 mends this in every delivered build, and
+closes three gaps in the sign-off and the hand-off:
+
+- `eco/reset_hold.patch` gates the result register with the enable of `out_valid`,
+  `load & rst_n & !reset_active`, and extends `test=reset` of the bench with resets of one and of two
+  cycles that start as a result leaves (verification notes, section Reset ECO). On the release 1.1 sources
+  the extended run fails with the old RTL and passes with the new. The frozen release 1.0 sources keep the
+  fault, and so do the builds of releases 1.0, 1.1 and 2.0.
+- Each delivered build takes the change as a layout ECO on its final database (`flow/eco_reset.tcl`,
+  `make reset-eco`, `make mfc6-reset-eco`, `make mfc6_1100-reset-eco`), signed off from a copy of its
+  sources with the patch (`signoff/mfc_reset.toml`, `signoff/mfc6_reset.toml`,
+  `signoff/mfc6_1100_reset.toml`). The enable of `out_valid` lies by `out_valid`, and carried to the clock
+  gate it missed the gate's setup by 80.8 ps at SS in a trial, since the gate's clock arrives early and
+  `rst_n` has 500 ps outside. So the ECO places a copy of that enable gate by the clock gate and feeds its
+  `rst_n` input from a new buffer on the port's first cell: two cells added, none removed or moved, five
+  nets routed again, every other wire unchanged.
+- Shift mode: with `scan_en` held at 1 the kit's Liberty of the clock gates passes no rising edge in
+  OpenSTA. The integration notes (section Views) now state the Liberty repair that the top needs to time
+  every register in shift mode, `scripts/icg_liberty.py` writes it, and the view SDC files and the view
+  check use it. The view check counts the registers without a rising clock edge in every mode and fails on
+  any; with the kit's Liberty it failed on 6,963 of 6,978 registers in shift mode (R35).
+- Paths from `scan_en`: every sign-off configuration has a third mode, `scan_enable`, the functional
+  constraints with `scan_en` free and its multicycle path of ten cycles for setup and nine for hold, and
+  the views carry it as `<top>_scan_enable.sdc`.
+- IR drop: the locked limits of `mfc`, `mfc6` and `mfc6_1100` hold each block's own static drop to
+  1.22%, the share that the integration notes leave the block.
+
+| figure | `mfc` (1.1 + reset ECO) | `mfc6` (2.0 + reset ECO) | `mfc6_1100` (+ reset ECO) |
+|---|---|---|---|
+@TABLE@
+
+Closed in this release (run R35):
+
+@CLOSED@
+
+Open in this release:
+
+@OPEN@
+
+## Release 2.1: speed grade mfc6_1100
 
 `mfc6_1100` is `mfc6` at 1.1 GHz (909 ps), 1.1 Gpixel/s at one beat per cycle, and a drop-in replacement
 for it at the top: the same function, ports, pin positions, outline, macros, power grid, modes, targets,
