@@ -60,6 +60,22 @@ Changes in release 1.1
   ECO adds 13 cells on former filler sites, removes the tie cell of ``out_data[20]`` and routes 35 nets.
 - The SDC files stand alone and give every port budget against a named register clock pin (below).
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 applies the reset ECO to ``mfc`` (on release 1.1), to ``mfc6`` and to ``mfc6_1100``.
+
+- ``out_data`` keeps the last result shown through a reset and the cycles after it, until the next result
+  is shown (interface specification, section Flow control). In releases 1.0, 1.1 and 2.0 it changed twice
+  with ``out_valid`` low when a reset started while results were leaving.
+- ``rst_n`` now also reaches the enable of the result clock gate, through a new buffer on the port's first
+  cell and a copy of the enable gate of ``out_valid`` placed by the clock gate. Its 500 ps input budget is
+  unchanged; the gate's enable has @ENABLE@ of setup at SS and of hold at FF (run R35).
+- The ECO adds those two cells, removes and moves none, and routes five nets again. The outline, pins,
+  macros, supply straps, scan chains and every other cell and wire are kept, so the top swaps the views
+  without any other change.
+- The views gain ``<top>_scan_enable.sdc``, and shift mode needs the Liberty repair under Views.
+
 Placement and pins
 ------------------
 

@@ -14,10 +14,11 @@
 # same input nets but rst_n, next to the clock gate, and feeds its rst_n
 # input from a new buffer on the output of the port's first cell, ahead of
 # those hold buffers, whose delay the clock gate's early clock cannot
-# afford; its hold is checked below. The clock gate's enable pin moves to
-# the copy's output. Two cells are added and none is removed or moved; the
-# nets whose pins change are routed again, every other net held as fixed
-# wiring.
+# afford; its hold is checked below. The copy's other inputs come as
+# before, the clock gate's present enable directly and any other through a
+# new buffer by its driver. The clock gate's enable pin moves to the copy's
+# output. No cell is removed or moved; the nets whose pins change are routed
+# again, every other net held as fixed wiring.
 set results $::env(MFC_ECO_RESULTS)
 source flow/eco_util.tcl
 
@@ -155,16 +156,40 @@ set buffer_net [odb::dbNet_create $block eco_reset_rst_n_net]
 [$buffer findITerm A] connect $first_net
 [$buffer findITerm Y] connect $buffer_net
 set changed_nets [list $first_net $buffer_net]
+# An input net other than rst_n and the clock gate's present enable, which
+# reached the gate already, is driven by a gate by out_valid, whose weak
+# output would carry the wire to the clock gate over the slew limit (an
+# INVx1 gave 430 ps against 320 at SS on a first try, R35). Each such input
+# takes a new buffer placed by that driver.
+set input_buffers {}
 set rst_n_inputs 0
 foreach iterm [$show_gate getITerms] {
   set name [[$iterm getMTerm] getName]
   if {[$iterm isInputSignal]} {
-    if {[reset_port_of [$iterm getNet]] eq "rst_n"} {
+    set net [$iterm getNet]
+    if {[reset_port_of $net] eq "rst_n"} {
       [$copy findITerm $name] connect $buffer_net
       incr rst_n_inputs
+    } elseif {$net eq $old_net} {
+      [$copy findITerm $name] connect $net
+      lappend changed_nets $net
     } else {
-      [$copy findITerm $name] connect [$iterm getNet]
-      lappend changed_nets [$iterm getNet]
+      set input_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco_reset_in_$name]
+      set input_net [odb::dbNet_create $block eco_reset_in_${name}_net]
+      [$input_buffer findITerm A] connect $net
+      [$input_buffer findITerm Y] connect $input_net
+      [$copy findITerm $name] connect $input_net
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        utl::error FLW 272 "Net [$net getName] has no driving cell."
+      }
+      lappend input_buffers [list $input_buffer $driver]
+      lappend changed_nets $net $input_net
     }
   } elseif {[$iterm isOutputSignal]} {
     [$copy findITerm $name] connect $copy_net
@@ -182,9 +207,13 @@ utl::info FLW 265 "[$gate getName]/ENA moved from [$old_net getName] to [$copy_n
 # The copy goes to the nearest free site by the clock gate, the buffer to
 # the nearest by the port's first cell. Only the new cells move in
 # legalization.
+set new_insts [list $copy $buffer]
+foreach item $input_buffers {
+  lappend new_insts [lindex $item 0]
+}
 set kept_insts {}
 foreach inst [$block getInsts] {
-  if {$inst ne $copy && $inst ne $buffer} {
+  if {[lsearch -exact $new_insts $inst] < 0} {
     lappend kept_insts $inst
   }
 }
@@ -192,6 +221,11 @@ lassign [eco_centroid [list $gate]] target_x target_y
 eco_place_clear $copy $target_x $target_y
 lassign [eco_centroid [list $first]] target_x target_y
 eco_place_clear $buffer $target_x $target_y
+foreach item $input_buffers {
+  lassign $item input_buffer driver
+  lassign [eco_centroid [list $driver]] target_x target_y
+  eco_place_clear $input_buffer $target_x $target_y
+}
 set statuses [eco_lock $kept_insts]
 detailed_placement
 eco_unlock $kept_insts $statuses
@@ -216,7 +250,7 @@ foreach net $changed_nets {
   puts $handle [$net getName]
 }
 close $handle
-utl::info FLW 267 "2 cells added, 0 removed, [llength $changed_nets] nets changed."
+utl::info FLW 267 "[llength $new_insts] cells added, 0 removed, [llength $changed_nets] nets changed."
 
 # ROUTING
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -16,7 +16,7 @@ gds = "build/orfs/results/asap7/mfc6/reset/6_final.gds"
 # Ports, pin shapes, pin order and outline are those of the release database
 # of mfc6, which the copy reaches as build/mfc6_release.odb (links that make
 # mfc6_1100-source and make mfc6_1100-reset-source make to the 6_final.odb of
-# the mfc6 build). The reset ECO adds two cells and routes again only the
+# the mfc6 build). The reset ECO adds three cells and routes again only the
 # nets that it lists, which its wire check shows (flow/reset_eco.mk).
 [frozen]
 start = "build/mfc6_release.odb"

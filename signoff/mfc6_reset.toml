@@ -14,15 +14,15 @@ gds = "build/orfs/results/asap7/mfc6/reset/6_final.gds"
 [frozen]
 start = "build/orfs/results/asap7/mfc6/reset/start.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the reset ECO adds a copy of the enable gate of out_valid by the result clock gate and a buffer on rst_n by the port's first cell, moves the clock gate's enable pin to the copy and routes the nets whose pins change; no cell is removed or moved, and the fillers that made room for the new cells are placed again after the route"
+reason = "the reset ECO adds a copy of the enable gate of out_valid by the result clock gate, a buffer on rst_n by the port's first cell and a buffer for the copy's reset_active input by its driver, moves the clock gate's enable pin to the copy and routes the nets whose pins change; no cell is removed or moved, and the fillers that made room for the new cells are placed again after the route"
 
 # ECO SIZE
-# The copy of the enable gate and the rst_n buffer are added. The nets whose
-# pins change are the five that the ECO lists, and no other net may be
-# routed again.
+# The copy of the enable gate and two buffers are added. The nets whose pins
+# change are the six that the ECO lists, and no other net may be routed
+# again.
 [[goal]]
 figure = "cells_added"
-max = 2
+max = 3
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 6
 
 [[allow]]
 what = "constant_output"
