@@ -19,6 +19,7 @@ RESET_LOGS := $(RESET_WORK)/orfs/logs/asap7/$(TOP)/reset
 RESET_STAMPS := $(RESET_WORK)/stamps
 RESET_CONFIG ?= $(patsubst %.toml,%_reset.toml,$(CONFIG))
 RESET_INPUTS := $(RESET_PATCH) flow/eco_reset.tcl flow/eco_util.tcl flow/eco_route.tcl flow/eco_hold_check.tcl \
+	flow/eco_route_repair.tcl flow/eco_hold_sites.tcl \
 	scripts/eco_wire_diff.py flow/extract.tcl flow/final_views.tcl flow/libraries.tcl flow/parasitics.tcl
 
 # The copy is made in a scratch folder and only files whose content differs
@@ -61,9 +62,36 @@ $(RESET_STAMPS)/eco: $(RESET_INPUTS) FORCE
 	@(sha256sum $(filter-out FORCE,$^) $(RESET_BASE_DB) $(RESET_BASE_DB:.odb=.gds)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 
+# ROUTE CHECK
+# As after a pass of the hold ECO: the router's checker looks for markers
+# between a changed net and another net, whose end-of-line and corner rules
+# the route of the changed nets cannot see, and the changed nets of such
+# markers are routed again with a keep-out, up to three times
+# (flow/eco_route_repair.tcl).
+define reset_route_check
+	cp $(RESET_RESULTS)/eco_changed_nets.txt $(RESET_RESULTS)/6_final_changed_nets.txt
+	keepouts=""; \
+	for round in 1 2 3 4; do \
+	  list=$(RESET_RESULTS)/6_final_route_check_$$round.txt; \
+	  MFC_ECO_RESULTS=$(RESET_RESULTS) MFC_REPAIR_STEP=check MFC_REPAIR_RESULT=$(RESET_RESULTS)/6_final MFC_REPAIR_LIST=$$list \
+	    $(call budget,route-check) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_route_repair.tcl \
+	    > $(RESET_LOGS)/6_1_route_check_$$round.log 2>&1 || exit 1; \
+	  grep -E 'FLW-02(50|51)' $(RESET_LOGS)/6_1_route_check_$$round.log; \
+	  grep -q 'FLW-0250' $(RESET_LOGS)/6_1_route_check_$$round.log || exit 1; \
+	  if ! grep -q '^net ' $$list; then break; fi; \
+	  if [ $$round -eq 4 ]; then echo "markers left after three route repairs"; exit 1; fi; \
+	  keepouts="$$keepouts $$list"; \
+	  MFC_ECO_RESULTS=$(RESET_RESULTS) MFC_REPAIR_STEP=route MFC_REPAIR_RESULT=$(RESET_RESULTS)/6_final MFC_REPAIR_LIST=$$list \
+	    MFC_REPAIR_KEEPOUTS="$$keepouts" \
+	    $(call budget,route-repair) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_route_repair.tcl \
+	    > $(RESET_LOGS)/6_1_route_repair_$$round.log 2>&1 || exit 1; \
+	  grep -E 'FLW-024[01]' $(RESET_LOGS)/6_1_route_repair_$$round.log; \
+	done
+endef
+
 # LAYOUT ECO
-# On a copy of the final database and its extraction. The wire check then
-# shows that only the listed nets changed their wires.
+# On a copy of the final database and its extraction, then the route check.
+# The wire check then shows that only the listed nets changed their wires.
 $(RESET_RESULTS)/6_1_eco.odb: $(RESET_STAMPS)/eco
 	$(MAKE) reset-synth
 	rm -rf $(RESET_RESULTS) $(RESET_LOGS)
@@ -77,6 +105,7 @@ $(RESET_RESULTS)/6_1_eco.odb: $(RESET_STAMPS)/eco
 	  $(call budget,eco-reset) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco_reset.tcl \
 	  > $(RESET_LOGS)/6_1_eco.log 2>&1; \
 	  status=$$?; grep -E "FLW-02(6[0-9])|FLW-024[01]" $(RESET_LOGS)/6_1_eco.log; exit $$status
+	$(reset_route_check)
 	$(call budget,wire-diff) openroad -python -no_init -no_splash -exit scripts/eco_wire_diff.py $(RESET_RESULTS)/start.odb \
 	  $(RESET_RESULTS)/6_final.odb $(RESET_RESULTS)/eco_changed_nets.txt > $(RESET_LOGS)/6_1_wire_diff.log 2>&1; \
 	  status=$$?; tail -n 25 $(RESET_LOGS)/6_1_wire_diff.log; exit $$status

@@ -59,3 +59,19 @@ mfc6_1100,setup_slack_ns,0.036102
 mfc6_1100,synth_cells,70924
 mfc6_1100,timed_endpoints,40360
 mfc6_1100,wire_length_um,339235
+mfc-reset,bench_cycles,5871
+mfc-reset,bench_latency_cycles,31
+mfc-reset,bench_pixels_per_kcycle,1000
+mfc-reset,cell_area_um2,8142.92
+mfc-reset,core_area_um2,30233.1
+mfc-reset,die_area_um2,31754.1
+mfc-reset,excepted_endpoints,13974
+mfc-reset,exceptions,4
+mfc-reset,hold_slack_ns,0.012613
+mfc-reset,multicycles,19
+mfc-reset,period_ns,1
+mfc-reset,power_mw,70.273
+mfc-reset,setup_slack_ns,0.059468
+mfc-reset,synth_cells,53488
+mfc-reset,timed_endpoints,52443
+mfc-reset,wire_length_um,242240

@@ -38,8 +38,9 @@ closes three gaps in the sign-off and the hand-off:
   `signoff/mfc6_1100_reset.toml`). The enable of `out_valid` lies by `out_valid`, and carried to the clock
   gate it missed the gate's setup by 80.8 ps at SS in a trial, since the gate's clock arrives early and
   `rst_n` has 500 ps outside. So the ECO places a copy of that enable gate by the clock gate and feeds its
-  `rst_n` input from a new buffer on the port's first cell: two cells added, none removed or moved, five
-  nets routed again, every other wire unchanged.
+  `rst_n` input from a new buffer on the port's first cell, and its `reset_active` input through a new
+  buffer by that input's driver: three cells added, none removed or moved, six nets routed again, every
+  other wire unchanged.
 - Shift mode: with `scan_en` held at 1 the kit's Liberty of the clock gates passes no rising edge in
   OpenSTA. The integration notes (section Views) now state the Liberty repair that the top needs to time
   every register in shift mode, `scripts/icg_liberty.py` writes it, and the view SDC files and the view
@@ -143,9 +144,9 @@ Closed:
 
 Open for the speed grade:
 
-- The release run: one `make signoff` of the four builds from a fresh clone of a landed commit, started
-  at a session's beginning, with every step passing and no change during the run. R33 was not that run
-  (see above).
+- No release run of release 2.1 was made: R33 needed a fix during the run. The speed grade is delivered
+  with the reset ECO of release 2.2, whose figures are above; the figures of this section are those of the
+  build before that ECO.
 - Between two sessions of a hold stage the budget lets another build's detailed route or sign-off run
   start, and the next route check, which runs alone, then waits for it (29 and 15 minutes in R33). The
   estimate (4.37 hours) does not see such gaps.
@@ -365,9 +366,11 @@ a reason from a report, a review finding or a failing test. Release 1.1's change
   1.0's run from the checkout.
 - The sign-off command's mutant draw on the patched sources puts no mutant in the flag's logic. Three
   hand-made faults of the flag were each caught by `test=saturation_flag` (`doc/verification.rst`).
-- The own scripts read shift mode without the registers behind the clock gates, since OpenSTA passes no
-  edge through a gate whose test enable is held high; `signoff` times them. The shift-mode reference pin of
-  the view SDC is therefore chosen among the nine ungated flip-flops and the SRAMs.
+- The placement check (`make place-check`) reads shift mode with the kit's Liberty, in which OpenSTA
+  passes no edge through a clock gate whose test enable is held high, so there it times only the nine
+  flip-flops outside the gates and the SRAMs; the placement check's flow mode
+  (scan enable free) times the shift paths. The view check and the view SDC files read the Liberty repaired
+  for shift mode (`scripts/icg_liberty.py`), and `signoff` makes the same repair.
 
 ## Layout of the repository
 
@@ -411,8 +414,10 @@ it not applicable, with nothing compared.
 | `make eco` | release 1.1 ECO on the 1.0 final database, with its hold check, wire check and GDS |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `hold`, `setup`, `final` | flow stages, each saved as a database; `hold` and `setup` are the ECOs on the routed block |
 | `make place-check` | constraints in each mode, macros, supply and the floorplan and scan targets |
-| `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC; fails on a missing or empty view |
-| `make signoff` | release 1.0 to GDS, the ECO and the hand-off views of release 1.1, `mfc6` and `mfc6_1100` to GDS and their views, each signed off once by `signoff run --release` with every own check, three further DRC draws on the speed grade's GDS and the comparison of every build with its reference; the builds run side by side at ten threads each within a memory budget of 44 GiB (`scripts/flow_budget.py`, waits and step peaks in `build/locks`), in a memory cgroup that fails the make above 44 GiB (`build/release/memory.log`), with a log and verdict per step in `build/release` |
+| `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC of the modes func, shift and scan_enable; fails on a missing or empty view |
+| `make reset-eco`, `make reset-signoff` (and `mfc6-reset-…`, `mfc6_1100-reset-…`) | the reset ECO on the final database of release 1.1 (of `mfc6`, of `mfc6_1100`) in the copy `build/reset/src` of its sources with `eco/reset_hold.patch`, with its wire and hold checks and GDS; then its views, `signoff` run, own checks, view check and the placement check; `reset-TARGET` runs any target in that copy |
+| `make reset-locks` | the lock item of the three configurations of the reset ECO, from the project's root |
+| `make signoff` | release 1.0 to GDS with the 1.1 ECO, `mfc6` and `mfc6_1100` to GDS, the reset ECO on each of the three with its views, each signed off once by `signoff run --release` with every own check, three further DRC draws on the speed grade's GDS after its reset ECO and the comparison of every build before the reset ECO with its reference (not run end to end in this form, see Release 2.2); the builds run side by side at ten threads each within a memory budget of 44 GiB (`scripts/flow_budget.py`, waits and step peaks in `build/locks`), in a memory cgroup that fails the make above 44 GiB (`build/release/memory.log`), with a log and verdict per step in `build/release` |
 | `make budget-test` | the budget and the ceiling on sleeping steps: a step held back while the budget is full and then let through, and `make signoff` failing at a ceiling set too low |
 | `make compare-builds` | every build against `runs/hashes_mfc.md5` (R15, R25), `runs/hashes_mfc6.md5` (R27) and `runs/hashes_mfc6_1100.md5` (R28), a GDS by its digest with the date records blanked |
 | `make design-signoff` | one design's views, `signoff` run, own checks, placement check and view check |
