@@ -70,7 +70,8 @@ Release 2.2 applies the reset ECO to ``mfc`` (on release 1.1), to ``mfc6`` and t
   with ``out_valid`` low when a reset started while results were leaving.
 - ``rst_n`` now also reaches the enable of the result clock gate, through a new buffer on the port's first
   cell and a copy of the enable gate of ``out_valid`` placed by the clock gate. Its 500 ps input budget is
-  unchanged; the gate's enable has @ENABLE@ of setup at SS and of hold at FF (run R35).
+  unchanged. The gate's enable has +126.4 ps (``mfc``), +108.5 ps (``mfc6``) and +49.3 ps
+  (``mfc6_1100``) of setup at SS, and +104.3, +101.8 and +89.9 ps of hold at FF (run R35).
 - The ECO adds those two cells and a buffer for the copy's ``reset_active`` input, removes and moves
   none, and routes six nets again. The outline, pins,
   macros, supply straps, scan chains and every other cell and wire are kept, so the top swaps the views

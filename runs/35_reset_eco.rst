@@ -3,8 +3,8 @@ Reset ECO on the delivered builds
 
 R35 rebuilt the base builds from a clone of commit ``3ad4a6f`` on an empty build folder (release 1.0 with
 the 1.1 ECO, ``mfc6``, ``mfc6_1100``, each ``make`` at ten threads under the memory budget, 18:02 to
-@MFC6_FINAL@), then ran the reset ECO and the sign-off of each delivered build from the checkout at
-commits ``3837058`` to @COMMIT@, as separate makes sharing the same budget folder. It is not one ``make
+22:24; ``mfc`` ended at 20:13 and ``mfc6_1100`` at 21:05), then ran the reset ECO and the sign-off of each delivered build from the checkout at
+commits ``3837058`` to ``7061aea``, as separate makes sharing the same budget folder. It is not one ``make
 signoff``: that make, in its release 2.2 form, was not run end to end.
 
 Bench
@@ -40,7 +40,7 @@ ps at FF. That is the ECO of ``flow/eco_reset.tcl``.
 The first sign-off of ``mfc-reset`` (commit ``fe63142``) failed only ``electrical``: the copy's
 ``reset_active`` input hung on an INVx1 by ``out_valid``, whose wire to the clock gate gave 430 ps of
 slew at SS against 320 (5 pins). The ECO now feeds each such input through a new BUFx4 by its driver
-(commit @ECOFIX@).
+(commit ``2503f12``).
 
 ECO
 ---
@@ -49,15 +49,15 @@ ECO
 figure                                  ``mfc``               ``mfc6``              ``mfc6_1100``
 ======================================  ====================  ====================  ====================
 start database                          1.1 ECO, ``6_final``  ``6_final``           ``6_final``
-enable of ``out_valid``                 ``_3170_`` AND3x1     @M6GATE@              ``_3608_`` AND3x1
-port's first cell of ``rst_n``          ``hold3421`` BUFx2    @M6FIRST@             ``hold5255`` BUFx2
-copy by the clock gate at (um)          131.6, 84.8           @M6COPY@              128.5, 72.1
-cells added, removed, moved             3, 0, 0               @M6CELLS@             3, 0, 0
-nets routed again (wire check)          6 of 6, 0 others      @M6NETS@              6 of 6, 0 others
-gate enable setup at SS, before         +580.1 ps             @M6BEFORE@            +447.6 ps
-gate enable setup at SS, after          +126.4 ps             @M6SETUP@             +49.3 ps
-gate enable hold at FF, after           +104.3 ps             @M6HOLD@              +89.9 ps
-slew on the new nets, worst at SS       140 ps                @M6SLEW@              104 ps
+enable of ``out_valid``                 ``_3170_`` AND3x1     ``_3608_`` AND3x1              ``_3608_`` AND3x1
+port's first cell of ``rst_n``          ``hold3421`` BUFx2    ``hold4793`` BUFx2             ``hold5255`` BUFx2
+copy by the clock gate at (um)          131.6, 84.8           129.5, 72.9              128.5, 72.1
+cells added, removed, moved             3, 0, 0               3, 0, 0             3, 0, 0
+nets routed again (wire check)          6 of 6, 0 others      6 of 6, 0 others              6 of 6, 0 others
+gate enable setup at SS, before         +580.1 ps             +560.0 ps            +447.6 ps
+gate enable setup at SS, after          +126.4 ps             +108.5 ps             +49.3 ps
+gate enable hold at FF, after           +104.3 ps             +101.8 ps              +89.9 ps
+slew on the new nets, worst at SS       140 ps                117 ps              104 ps
 ======================================  ====================  ====================  ====================
 
 The gate's figures are from a session on the ECO's extraction with the functional constraints and
@@ -82,7 +82,19 @@ read::
 
 With the copies (``check_views: PASS``, 253 items)::
 
-@VIEWS@
+    mode   corner    mean     pin  setup WNS  hold WNS  setup   hold   late  early
+    func   ss       310.8   310.9       59.5      30.6  +0.14  +0.26  -0.14  +0.26
+    func   ff       183.5   183.4      285.4      12.6  -0.15  +0.28  +0.15  -0.28
+    shift  ss       310.8   310.9     5630.8      30.6  +0.14  +0.26  -0.14  +0.26
+    shift  ff       183.5   183.4     5785.4      12.6  +0.15  +0.28  +0.15  -0.28
+    scan_enable ss  310.8   310.9       59.5      30.6  +0.14  +0.26  -0.14  +0.26
+    scan_enable ff  183.5   183.4      285.4      12.6  -0.15  +0.28  +0.15  -0.28
+    ok    shift ss view SDC: 0 of 6978 registers without a rising clock edge
+    ok    shift ss constraints: 0 of 6978 registers without a rising clock edge
+
+(``mfc``, the run beside its sign-off; ps. With the repaired Liberty the shift mode's mean arrival is
+that of every register, 310.8 ps at SS, where it was 349.2 ps over the nine ungated flip-flops and the
+SRAMs.) The view checks of ``mfc6`` and ``mfc6_1100`` are under Sign-off.
 
 Memory and time
 ---------------

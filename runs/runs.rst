@@ -388,3 +388,16 @@ an estimate.
      -
      -
      - ``33_release_schedule_run.rst``
+   * - R35
+     - ``3ad4a6f`` (base builds), ``3837058`` to ``7061aea`` (reset ECO)
+     - base builds rebuilt on an empty build folder, the reset ECO on the final database of ``mfc`` (1.1),
+       ``mfc6`` and ``mfc6_1100``, their views and sign-off runs with every own check; CI 27 of 27 at
+       ``2503f12``
+     - +59.5 / +51.4 / +36.1
+     -
+     - +12.6 / +13.3 / +14.9
+     -
+     - 0
+     -
+     - ``35_reset_eco.rst``
+

@@ -75,3 +75,19 @@ mfc-reset,setup_slack_ns,0.059468
 mfc-reset,synth_cells,53488
 mfc-reset,timed_endpoints,52443
 mfc-reset,wire_length_um,242240
+mfc6-reset,bench_cycles,5871
+mfc6-reset,bench_latency_cycles,31
+mfc6-reset,bench_pixels_per_kcycle,1000
+mfc6-reset,cell_area_um2,10988.1
+mfc6-reset,core_area_um2,34908
+mfc6-reset,die_area_um2,36541
+mfc6-reset,excepted_endpoints,18910
+mfc6-reset,exceptions,4
+mfc6-reset,hold_slack_ns,0.013347
+mfc6-reset,multicycles,19
+mfc6-reset,period_ns,1
+mfc6-reset,power_mw,83.526
+mfc6-reset,setup_slack_ns,0.051444
+mfc6-reset,synth_cells,70903
+mfc6-reset,timed_endpoints,69995
+mfc6-reset,wire_length_um,337608

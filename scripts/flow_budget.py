@@ -69,10 +69,9 @@ STEPS = {
     # routes its changed nets.
     "hold-eco-route": (21.78, 25, False, "R25 record, release 1.0 hold ECO route, router peak 22.3 GB, 23.0 min"),
     "eco-saturation": (6.14, 4, False, "R15 record, 1.1 ECO route, router peak 6,284.23 MB"),
-    # The reset ECO routes its changed nets as the 1.1 ECO does; measured on
-    # a trial on release 1.0's routed database. The databases of mfc6 and
-    # the speed grade are a third larger.
-    "eco-reset": (5.72, 6, False, "R35 trial on mfc 5_2_route.odb, router peak 5,860.71 MB"),
+    # The reset ECO routes its changed nets as the 1.1 ECO does. R35's
+    # steps.log gave 6.93 GiB on mfc, 8.00 on mfc6_1100 and 8.25 on mfc6.
+    "eco-reset": (8.25, 6, False, "R35 steps.log, mfc6's reset ECO, process-tree peak 8.25 GiB"),
     # One Python process of 0.22 s, shorter than the cgroup's sampling, so
     # measured by /usr/bin/time -v on the 1.1 synthesis netlist.
     "eco-cone": (0.03, 1, False, "R32 /usr/bin/time -v, maximum resident set 26,700 KB"),

@@ -58,11 +58,45 @@ closes three gaps in the sign-off and the hand-off:
 
 Closed in this release (run R35):
 
-@CLOSED@
+- Function: on the release 1.1 sources the extended `test=reset` fails with the old RTL (`out_data`
+  changes to a discarded result in the cycle after a one-cycle reset) and passes with the patch. In the
+  copies of all three builds `signoff`'s design, bench (15 of 15) and mutant checks pass; the mutants
+  leave the survivors that the verification notes list. Each term of the new enable left out by hand is
+  caught by the same run.
+- Layout ECO on each final database, placement and clock tree kept (`[frozen]` 5 of 5 for `mfc` and
+  `mfc6`), the wire check showing only the listed nets changed, the gate's enable above the hold target of
+  15 ps at FF (`6_2_eco_hold.txt`).
+- SIGNOFF PASS on `signoff/mfc_reset.toml` (28 checks) and @SIGNOFF2X@, each with the three modes at SS,
+  TT and FF and the IR-drop limit of 1.22%; the four-state reset checks, scan shift (every chain), timing
+  targets, placement check and view check pass on each.
+- Paths from `scan_en` (6,987 endpoints in `mfc`, 9,455 in `mfc6`, 9,455 in `mfc6_1100`): setup
+  +8,503.5 / +8,417.7 / +7,350.3 ps at SS over ten cycles, hold +34.3 / +21.4 / +26.7 ps at FF with
+  the hold multiplier of nine, on the ECO's extraction (run record).
+- The view check counts the registers without a rising clock edge in each mode: 0 of 6,978 in `mfc` in
+  all three modes with the repaired Liberty, 6,963 of 6,978 in shift mode with the kit's own (seen once,
+  R35).
+- CI at `2503f12`: 27 of 27 in 1,440 s on four pinned cores beside the builds (R35). At `86041df` the
+  early sign-off of all three designs had failed its `sdc` check, since the locked limits give no clock or
+  port entries for the new mode; the configurations now state the functional mode's entries for it.
 
 Open in this release:
 
-@OPEN@
+- `make signoff` in its release 2.2 form has not been run end to end. R35 rebuilt the base builds from
+  a clone of `3ad4a6f` and ran the ECOs and sign-offs as separate makes sharing one memory budget; the
+  schedule estimate is that of release 2.1. The base builds were not compared with their references in
+  R35.
+- The sign-off runs ran with `--record`, which writes the new configurations' rows of
+  `runs/signoff.csv`; `signoff` refuses `--record` and `--release` in one run, and no `--release` run
+  followed. No further DRC draws ran on the new GDS files.
+- The route check and repair after the ECO route was added after the ECO of `mfc` had run; that ECO was
+  not run again, and its sign-off's routing check passed. On `mfc6_1100` the steps of the added check
+  were run by hand on the ECO's database, then the ECO's hold check and GDS (run record).
+- The gate's enable is the slowest path from `rst_n` in `mfc6_1100`: +49.3 ps of setup at SS.
+- Hold at FF of `mfc6` fell from +14.7 ps (R25) to +13.3 ps with the ECO, still above the +12.6 ps of
+  `mfc`; `mfc` and `mfc6_1100` kept theirs. The path that moved was not read; the new wires' coupling to
+  their neighbours is the likely cause.
+- Releases 1.0, 1.1 and 2.0 keep the fault; their databases and configurations are unchanged.
+- The placement check reads shift mode with the kit's Liberty (Open items below).
 
 ## Release 2.1: speed grade mfc6_1100
 
