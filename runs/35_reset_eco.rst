@@ -67,7 +67,57 @@ The gate's figures are from a session on the ECO's extraction with the functiona
 Sign-off
 --------
 
-@SIGNOFF@
+Each build: ``make reset-signoff`` (``mfc6-reset-signoff``, ``mfc6_1100-reset-signoff``) with
+``SIGNOFF_FLAGS=--record``: views, the sign-off run, the own checks and the view check in the copy, and
+the placement check in the build's tree. ``signoff`` refuses ``--release`` with ``--record`` in one run
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), and
+no ``--release`` run followed::
+
+    SIGNOFF PASS mfc-reset: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mfc6-reset: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mfc6_1100-reset: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+(``mfc`` at ``-j 4`` from 21:40, ``mfc6`` at ``-j 10`` and ``mfc6_1100`` at ``-j 4`` side by side from
+about 22:45.) Every own check passed on each: the three four-state reset checks, scan shift through every
+chain, timing targets (0 misses), the view check (``check_views: PASS``) and the placement check. The
+``lock`` item is not applicable in the copies; ``make reset-locks`` from the checkout passed it for
+all three configurations (2 of 2 items each).
+
+| sign-off (`signoff run --record`, run R35) | PASS, `mfc-reset` | PASS, `mfc6-reset` | PASS, `mfc6_1100-reset` |
+| setup slack, func, at SS / TT / FF (ps) | +59.5 / +232.4 / +285.5 | +51.4 / +226.8 / +285.0 | +36.1 / +144.3 / +197.4 |
+| setup slack, shift, at SS (ns) | +5.63 | +5.62 | +5.64 |
+| hold slack at FF / TT / SS, every mode (ps) | +12.6 / +19.8 / +30.6 | +13.3 / +19.9 / +30.0 | +14.9 / +19.3 / +29.6 |
+| scan_enable mode: worst setup at SS / hold at FF (ps) | +59.5 / +12.6 | +51.4 / +13.3 | +36.1 / +14.9 |
+| paths from `scan_en`: endpoints, setup at SS, hold at FF (ps, own session) | 6,987, +8,503.5, +34.3 | 9,455, +8,417.7, +21.4 | 9,455, +7,350.3, +26.7 |
+| clock gate's enable: setup at SS before, after; hold at FF after (ps) | +580.1, +126.4, +104.3 | +560.0, +108.5, +101.8 | +447.6, +49.3, +89.9 |
+| ECO: cells added, removed, moved; nets routed again | 3, 0, 0; 6 | 3, 0, 0; 6 | 3, 0, 0; 6 |
+| static IR drop (limit 1.22%) | 1.216% (8.51 mV) at 70.3 mW | 0.857% (6.00 mV) at 83.5 mW | 1.010% (7.07 mV) at 91.8 mW |
+| `signoff`'s clock skew, port skew, clock slew (ps) | 59.2, 39.9, 51.6 | 64.2, 42.6, 52.7 | 60.0, 32.6, 55.4 |
+| mean clock arrival at SS / FF (ps) | 310.8 / 183.5 | 320.0 / 189.3 | 327.7 / 193.3 |
+| cells after synthesis, placed | 53,488, 59,243 | 70,903, 79,416 | 70,903, 79,717 |
+
+(Markdown rows as in the README; the ``scan_en`` figures and the gate's figures come from the own sessions
+above, the rest from each run's ``report.json``.)
+
+The earlier sign-offs of this run: ``mfc-reset`` at ``fe63142`` failed ``electrical`` (above);
+``mfc6_1100-reset`` at ``2503f12`` failed ``routing``, one ``Corner_Spacing`` marker on M4 between
+``eco_reset_in_B_net`` and ``net2001`` at (74.749, 62.196) um. The router's checker found the same marker
+(``FLW-0251``), one route repair with a keep-out removed it, and the wire check then passed (6 changed
+nets, 0 other nets with another wire); the ECO's hold check (+89.9 ps) and GDS were run again, by hand, with
+the commands of ``flow/reset_eco.mk`` at ``7061aea``. The first sign-off of ``mfc6_1100-reset`` after that
+was stopped after five minutes so that the route check of ``mfc6``, which runs alone, could go first.
+
+Paths from ``scan_en`` (own session on each ECO's extraction, functional constraints with scan enable
+free, ``find_timing_paths -from scan_en``): ``mfc`` 6,987 endpoints, setup +8,503.5 ps at SS, hold +34.3 ps
+at FF; ``mfc6`` 9,455, +8,417.7 and +21.4 ps; ``mfc6_1100`` 9,455, +7,350.3 and +26.7 ps.
+
+Base builds against their references (``make compare-builds``): every database, netlist and GDS listed
+the same (7 of ``runs/hashes_mfc.md5``, 13 of each 2.x file); the view entries are missing, since the
+base builds' views were not written in R35 (the delivered views are those of the reset ECO).
+
+CI at ``2503f12`` (fresh clone, empty ``HOME``, cores 11 to 14, beside the builds): ``27 passed, 0
+failed`` in 1,440 s. At ``86041df`` it had failed the three early sign-off steps (``sdc``: no
+``[[timing.clock]]`` or ``[[timing.port]]`` entry for the mode ``scan_enable``).
 
 View check
 ----------
@@ -99,4 +149,8 @@ SRAMs.) The view checks of ``mfc6`` and ``mfc6_1100`` are under Sign-off.
 Memory and time
 ---------------
 
-@MEMORY@
+Budget folder shared by every make of the run (``build/locks``). Steps over their share
+(``steps.log``): ``eco-reset`` 6.93, 8.00 and 8.25 GiB against 6.26 (the table's entry was a trial's
+router line; it now holds 8.25), the ``mfc6_1100`` sign-off at ``-j 4`` 17.64 GiB against 16.27, a route
+repair 5.76 against 4.58. No memory ceiling was applied to these makes. Icarus runs by hand, of up to
+8.5 GB for one run that was stopped, ran outside the budget.

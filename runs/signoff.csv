@@ -91,3 +91,19 @@ mfc6-reset,setup_slack_ns,0.051444
 mfc6-reset,synth_cells,70903
 mfc6-reset,timed_endpoints,69995
 mfc6-reset,wire_length_um,337608
+mfc6_1100-reset,bench_cycles,5871
+mfc6_1100-reset,bench_latency_cycles,31
+mfc6_1100-reset,bench_pixels_per_kcycle,1000
+mfc6_1100-reset,cell_area_um2,11009.4
+mfc6_1100-reset,core_area_um2,34908
+mfc6_1100-reset,die_area_um2,36541
+mfc6_1100-reset,excepted_endpoints,18910
+mfc6_1100-reset,exceptions,4
+mfc6_1100-reset,hold_slack_ns,0.014899
+mfc6_1100-reset,multicycles,19
+mfc6_1100-reset,period_ns,0.909
+mfc6_1100-reset,power_mw,91.7619
+mfc6_1100-reset,setup_slack_ns,0.036104
+mfc6_1100-reset,synth_cells,70903
+mfc6_1100-reset,timed_endpoints,69995
+mfc6_1100-reset,wire_length_um,339510

@@ -9,7 +9,7 @@ SS/FF Liberty, netlist, SPEF and SDC.
 
 Status: release 2.2 delivers the three builds `mfc` (release 1.1), `mfc6` and the speed grade `mfc6_1100`,
 each with the reset ECO, which keeps `out_data` at the last result shown through a reset. Their figures
-come from run R35 of commit @COMMIT@ ([runs/35_reset_eco.rst](runs/35_reset_eco.rst)); what is closed and
+come from run R35 of commit `3837058` to `7061aea` ([runs/35_reset_eco.rst](runs/35_reset_eco.rst)); what is closed and
 open is under Release 2.2. Releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.0
 (commit `19cfe4a`, R25) were signed off before the reset fault was known and keep it.
 
@@ -54,7 +54,19 @@ closes three gaps in the sign-off and the hand-off:
 
 | figure | `mfc` (1.1 + reset ECO) | `mfc6` (2.0 + reset ECO) | `mfc6_1100` (+ reset ECO) |
 |---|---|---|---|
-@TABLE@
+| sign-off (`signoff run --record`, run R35) | PASS, `mfc-reset` | PASS, `mfc6-reset` | PASS, `mfc6_1100-reset` |
+| setup slack, func, at SS / TT / FF (ps) | +59.5 / +232.4 / +285.5 | +51.4 / +226.8 / +285.0 | +36.1 / +144.3 / +197.4 |
+| setup slack, shift, at SS (ns) | +5.63 | +5.62 | +5.64 |
+| hold slack at FF / TT / SS, every mode (ps) | +12.6 / +19.8 / +30.6 | +13.3 / +19.9 / +30.0 | +14.9 / +19.3 / +29.6 |
+| scan_enable mode: worst setup at SS / hold at FF (ps) | +59.5 / +12.6 | +51.4 / +13.3 | +36.1 / +14.9 |
+| paths from `scan_en`: endpoints, setup at SS, hold at FF (ps, own session) | 6,987, +8,503.5, +34.3 | 9,455, +8,417.7, +21.4 | 9,455, +7,350.3, +26.7 |
+| clock gate's enable: setup at SS before, after; hold at FF after (ps) | +580.1, +126.4, +104.3 | +560.0, +108.5, +101.8 | +447.6, +49.3, +89.9 |
+| ECO: cells added, removed, moved; nets routed again | 3, 0, 0; 6 | 3, 0, 0; 6 | 3, 0, 0; 6 |
+| static IR drop (limit 1.22%) | 1.216% (8.51 mV) at 70.3 mW | 0.857% (6.00 mV) at 83.5 mW | 1.010% (7.07 mV) at 91.8 mW |
+| `signoff`'s clock skew, port skew, clock slew (ps) | 59.2, 39.9, 51.6 | 64.2, 42.6, 52.7 | 60.0, 32.6, 55.4 |
+| mean clock arrival at SS / FF (ps) | 310.8 / 183.5 | 320.0 / 189.3 | 327.7 / 193.3 |
+| cells after synthesis, placed | 53,488, 59,243 | 70,903, 79,416 | 70,903, 79,717 |
+| stall and broadcast group, setup / hold at SS, at FF (ps) | +152.6 / +74.3, +502.4 / +23.3 | +120.6 / +64.9, +480.7 / +23.3 | +40.8 / +64.0, +380.5 / +22.5 |
 
 Closed in this release (run R35):
 
@@ -66,7 +78,7 @@ Closed in this release (run R35):
 - Layout ECO on each final database, placement and clock tree kept (`[frozen]` 5 of 5 for `mfc` and
   `mfc6`), the wire check showing only the listed nets changed, the gate's enable above the hold target of
   15 ps at FF (`6_2_eco_hold.txt`).
-- SIGNOFF PASS on `signoff/mfc_reset.toml` (28 checks) and @SIGNOFF2X@, each with the three modes at SS,
+- SIGNOFF PASS on `signoff/mfc_reset.toml` (28 checks) and on `signoff/mfc6_reset.toml` and `signoff/mfc6_1100_reset.toml` (28 checks each), each with the three modes at SS,
   TT and FF and the IR-drop limit of 1.22%; the four-state reset checks, scan shift (every chain), timing
   targets, placement check and view check pass on each.
 - Paths from `scan_en` (6,987 endpoints in `mfc`, 9,455 in `mfc6`, 9,455 in `mfc6_1100`): setup
