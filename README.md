@@ -95,8 +95,9 @@ Open in this release:
 
 - `make signoff` in its release 2.2 form has not been run end to end. R35 rebuilt the base builds from
   a clone of `3ad4a6f` and ran the ECOs and sign-offs as separate makes sharing one memory budget; the
-  schedule estimate is that of release 2.1. The base builds were not compared with their references in
-  R35.
+  schedule estimate is that of release 2.1. `make compare-builds` found every database, netlist and GDS
+  of the base builds equal to its reference; their views were not written, so those entries are missing.
+- The IR drop of `mfc` is 1.216% against the limit of 1.22%, a margin of 0.03 mV.
 - The sign-off runs ran with `--record`, which writes the new configurations' rows of
   `runs/signoff.csv`; `signoff` refuses `--record` and `--release` in one run, and no `--release` run
   followed. No further DRC draws ran on the new GDS files.
