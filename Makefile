@@ -216,15 +216,21 @@ signoff:
 	exit $$status
 
 # COMPARISON WITH THE REFERENCE BUILDS
-# Every file that a reference lists, by MD5 or, for a GDS, by its digest with
-# the date records blanked: releases 1.0 and 1.1 against R15 and R25, mfc6
-# against R27, the speed grade against R28.
+# Every database, netlist and GDS that a reference lists, by MD5 or, for a
+# GDS, by its digest with the date records blanked: releases 1.0 and 1.1
+# against R15 and R25, mfc6 against R27, the speed grade against R28. The
+# references also list the views of those builds (views/), which are left
+# out: the base builds are not delivered, and no step of make signoff writes
+# their views. The delivered views are written from each build's reset ECO
+# database in its copy, and the view check of its sign-off step reads them.
+COMPARE_SKIP := --skip views/
 .PHONY: compare-builds
 compare-builds:
 	status=0; \
-	$(PYTHON) scripts/build_hashes.py --check runs/hashes_mfc.md5 --root build || status=1; \
-	$(PYTHON) scripts/build_hashes.py --check runs/hashes_mfc6.md5 --root $(MFC6_WORK) || status=1; \
-	$(PYTHON) scripts/build_hashes.py --check runs/hashes_mfc6_1100.md5 --root $(MFC6_1100_WORK) || status=1; \
+	$(PYTHON) scripts/build_hashes.py --check runs/hashes_mfc.md5 --root build $(COMPARE_SKIP) || status=1; \
+	$(PYTHON) scripts/build_hashes.py --check runs/hashes_mfc6.md5 --root $(MFC6_WORK) $(COMPARE_SKIP) || status=1; \
+	$(PYTHON) scripts/build_hashes.py --check runs/hashes_mfc6_1100.md5 --root $(MFC6_1100_WORK) $(COMPARE_SKIP) \
+	  || status=1; \
 	exit $$status
 
 # TEST OF THE BUDGET AND THE CEILING

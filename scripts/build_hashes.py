@@ -67,14 +67,15 @@ def gds_digest(path):
     return digest.hexdigest()
 
 
-def check(reference, root):
+def check(reference, root, skip=()):
     # Each line of the reference is "HASH  PATH" or "HASH  PATH (date records
     # blanked)"; a hash may be a prefix of at least eight digits, as the
     # records of earlier runs give them. A line that is neither fails.
     # A GDS stream carries the date of its writing, so a rebuilt GDS has
     # another MD5. A GDS whose MD5 differs is compared by its digest with
     # the dates blanked, against the digest that the reference gives for a
-    # GDS of the same MD5.
+    # GDS of the same MD5. A path under one of the skip prefixes is not
+    # compared; each is printed as skipped and counted in the verdict line.
     digests, plain, spef_digests = {}, {}, {}
     for line in reference.read_text().splitlines():
         parts = line.split(None, 1)
@@ -86,7 +87,7 @@ def check(reference, root):
             else:
                 plain[parts[1].strip()] = parts[0]
     digest_of_md5 = {plain[name]: digest for name, digest in digests.items() if name in plain}
-    same, problems = 0, 0
+    same, problems, skipped = 0, 0, 0
     for number, line in enumerate(reference.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -102,6 +103,11 @@ def check(reference, root):
         spef_blanked = name.endswith(" (date line blanked)")
         if spef_blanked:
             name = name[:-len(" (date line blanked)")]
+        prefix = next((prefix for prefix in skip if name.startswith(prefix)), None)
+        if prefix is not None:
+            print(f"SKIPPED {name} (under {prefix}, left out by --skip)")
+            skipped += 1
+            continue
         path = root / name
         if not path.is_file():
             print(f"MISSING {path}")
@@ -142,7 +148,8 @@ def check(reference, root):
             print(f"DIFFERS {name} ({kind}): {actual}, reference {expected}")
             problems += 1
     verdict = "PASS" if problems == 0 and same > 0 else "FAIL"
-    print(f"check {verdict} {reference}: {same} files the same, {problems} different, missing or unread")
+    print(f"check {verdict} {reference}: {same} files the same, {problems} different, missing or unread, "
+          f"{skipped} skipped")
     return 0 if verdict == "PASS" else 1
 
 
@@ -168,12 +175,14 @@ def main():
                         help="MD5 of a SPEF file without its *DATE line")
     parser.add_argument("--check", type=pathlib.Path, metavar="REFERENCE",
                         help="compare the files that a reference hash file lists, under --root, with it")
+    parser.add_argument("--skip", action="append", default=[], metavar="PREFIX",
+                        help="with --check, leave out the reference's paths that start with PREFIX")
     parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."),
                         help="folder that the reference's paths start from")
     arguments = parser.parse_args()
     status = 0
     if arguments.check:
-        status |= check(arguments.check, arguments.root)
+        status |= check(arguments.check, arguments.root, arguments.skip)
     for path in arguments.files:
         if not path.is_file() or path.stat().st_size == 0:
             print(f"MISSING {path}")
