@@ -186,8 +186,9 @@ in both modes and at both corners (run record "Hand-off view SDC"). Budgets writ
 file for each mode and corner, since a port delay takes no corner and the mean arrival is 310.8 ps at SS
 against 183.5 ps at FF.
 
-Each mode has its own reference pin. In shift mode the mean arrival is 349.2 ps at SS and 203.7 ps at FF,
-and the pin is chosen against those figures. Because the pin is named rather than computed, the SDC may be
+Each mode has its own reference pin. In shift mode, with the repaired clock-gate Liberty of section Views,
+the mean arrival over every register is 310.8 ps at SS and 183.5 ps at FF (view check of run R35), and
+the pin is chosen against those figures. Because the pin is named rather than computed, the SDC may be
 read before or after the SPEF. The pin exists only in ``mfc.v``. A top that times the block from its
 timing models counts the budgets from the clock edge at ``clk`` and moves that edge by the mean arrival, as
 described under Clock.
@@ -231,10 +232,10 @@ budgets are those of ``mfc``. The rules under Timing at the top apply to it as w
 holds its views to the same margins with the view check. What differs for the top is listed below.
 
 - Every view carries the cell name ``mfc6``, so that both blocks can sit in one library. ``make signoff``
-  writes them into ``build/mfc6/work/views`` as ``mfc6.gds``, ``mfc6.lef``, ``mfc6_ss.lib``,
-  ``mfc6_ff.lib``, ``mfc6_ss.spef``, ``mfc6_ff.spef``, ``mfc6.v``, ``mfc6_func.sdc`` and
-  ``mfc6_shift.sdc``. The SDC files stand alone like those of ``mfc`` and name a reference pin of
-  ``mfc6.v``.
+  writes them from the reset ECO's database into ``build/mfc6/work/reset/work/views`` as ``mfc6.gds``,
+  ``mfc6.lef``, ``mfc6_ss.lib``, ``mfc6_ff.lib``, ``mfc6_ss.spef``, ``mfc6_ff.spef``, ``mfc6.v``,
+  ``mfc6_func.sdc``, ``mfc6_shift.sdc`` and ``mfc6_scan_enable.sdc``. The SDC files stand alone like those
+  of ``mfc`` and name a reference pin of ``mfc6.v``.
 - The outline is larger than that of ``mfc``, and the pin positions follow it. The orientation rule (R0
   or MX only) still holds. The figures below are those of the release run R25, whose floorplan and placed
   databases are byte-identical to those of R20 and R23.
@@ -259,11 +260,11 @@ holds its views to the same margins with the view check. What differs for the to
   ``mfc``.
 - The clock figures and the port skew of ``mfc`` do not carry over. The top's tree should deliver the edge
   to the ``clk`` pin of ``mfc6`` earlier than to its own registers by the mean arrival of ``mfc6`` itself,
-  at each corner, and the port budgets count from that arrival. In R25 the mean clock arrival is
-  319.7 ps at SS and 189.1 ps at FF, ``signoff``'s clock skew 64.2 ps and the port skew 33.5 ps (R20:
-  319.2 ps, 188.8 ps, 64.3 ps and 33.4 ps). Hold at FF inside the block is +14.7 ps (R20: +8.9 ps), above
-  the +12.6 ps of ``mfc``, so the 4 to 6 ps by which flat timing can read worse still leave a margin;
-  the top should time ``mfc6`` flat all the same.
+  at each corner, and the port budgets count from that arrival. In the delivered build (run R35) the mean
+  clock arrival is 320.0 ps at SS and 189.3 ps at FF, ``signoff``'s clock skew 64.2 ps and the port skew
+  42.6 ps. Hold at FF inside the block is +13.3 ps (R35), above the +12.6 ps of ``mfc``, so the 4 to 6 ps
+  by which flat timing can read worse still leave a margin; the top should time ``mfc6`` flat all the
+  same.
 - The scan chains are longer. There are still eight, each from ``scan_in[i]`` to ``scan_out[i]``, within
   one flip-flop of each other and inverting once for each flip-flop: 1,179 flip-flops in chains 0 and 4
   and 1,180 in the others (R18, R20 and R25).
@@ -275,19 +276,20 @@ Speed grade mfc6_1100
 layers, outline, macros, power grid, modes and cell name of ``mfc6``, so the top swaps the views and keeps
 its floorplan and netlist. Sign-off compares its ports, pin shapes, pin order and outline with the final
 database of ``mfc6`` and finds no change (R28). What differs for the top is listed below, with the
-figures of run R28.
+figures of the delivered build, after the reset ECO (run R35).
 
-- ``make signoff`` writes the views into ``build/mfc6_1100/work/views`` under the names of ``mfc6``
-  (``mfc6.gds``, ``mfc6.lef``, ``mfc6_ss.lib``, ``mfc6_ff.lib``, ``mfc6_ss.spef``, ``mfc6_ff.spef``,
-  ``mfc6.v``, ``mfc6_func.sdc``, ``mfc6_shift.sdc``). The timing models and the functional SDC are those of
+- ``make signoff`` writes the views from the reset ECO's database into
+  ``build/mfc6_1100/work/reset/work/views`` under the names of ``mfc6`` (``mfc6.gds``, ``mfc6.lef``,
+  ``mfc6_ss.lib``, ``mfc6_ff.lib``, ``mfc6_ss.spef``, ``mfc6_ff.spef``, ``mfc6.v``, ``mfc6_func.sdc``,
+  ``mfc6_shift.sdc``, ``mfc6_scan_enable.sdc``). The timing models and the functional SDC are those of
   a 909 ps clock. Each timing model was written in a session with its corner alone.
 - The top's clock must run at 909 ps or slower. Its port budgets stay absolute: 450 ps of input delay at
   ingress and 400 ps of output delay at egress, as for ``mfc6``, so the neighbours keep the same time on
   their side of the ports.
 - The tree of the speed grade gives other arrivals. The mean clock arrival is 327.7 ps at SS and 193.3 ps
-  at FF (``mfc6``: 319.7 ps and 189.1 ps), with ``signoff``'s clock skew at 60.0 ps and the port skew at
-  32.7 ps. The top balances its tree to these arrivals when it swaps the views, as it did for ``mfc6``.
-- Hold at FF inside the block is +15.0 ps, above the +12.6 ps target, so the 4 to 6 ps by which flat
+  at FF (``mfc6``: 320.0 ps and 189.3 ps), with ``signoff``'s clock skew at 60.0 ps and the port skew at
+  32.6 ps. The top balances its tree to these arrivals when it swaps the views, as it did for ``mfc6``.
+- Hold at FF inside the block is +14.9 ps, above the +12.6 ps target, so the 4 to 6 ps by which flat
   timing can read worse still leave a margin. The top should time the block flat all the same.
 - The block draws 91.8 mW on the workload at 909 ps, against 83.5 mW for ``mfc6``, with 3.3 mW a macro.
   Its own static drop is 1.01% (7.07 mV on VDD), within the 1.22% that leaves the top its share of 1.78% of

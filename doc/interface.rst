@@ -32,8 +32,7 @@ port              dir  width  meaning
 The parameter ``LANES`` sets the number of candidate lanes and may be 4 to 6. At ``LANES`` = L,
 candidates 0 to L-1 are scored. The references of the others are never read and their mask bits are
 cleared. The block is built with ``LANES`` = 4, so lanes 0 to 3 exist. The beats keep their fields for six
-candidates. The references of candidates 4 and 5 are accepted with each pixel beat, so they never change a
-result. The line buffers are the same six macros for every value. The derivative
+candidates. The references of candidates 4 and 5 are accepted with each pixel beat. The line buffers are the same six macros for every value. The derivative
 ``mfc6`` is built with ``LANES`` = 6, and the last section gives where it differs.
 
 Cycle numbering

@@ -222,12 +222,9 @@ Reset ECO
 ---------
 
 The interface specification keeps ``out_data`` at the last result shown while ``out_valid`` is low, with
-no exception for a reset. The result register of releases 1.0 and 1.1 and of ``mfc6`` loaded whenever
-stage 30 moved on, also at the edge at which ``rst_n`` was low and at the end of the first cycle of the
-internal reset, so ``out_data`` took two results that the reset discards. The bench's hold check now lasts
-through a reset, and ``eco/reset_hold.patch`` brings the RTL change and resets that start while results
-leave. The sign-off command takes at most twelve runs, which the release 1.1 sources already have, so the
-resets extend ``test=reset``:
+no exception for a reset. The bench's hold check lasts through a reset, and ``eco/reset_hold.patch``
+brings the RTL change and resets that start while results leave. The sign-off command takes at most twelve
+runs, which the release 1.1 sources already have, so the resets extend ``test=reset``:
 
 ================================  =======================================================================
 bench run                         what it adds
@@ -242,15 +239,3 @@ bench run                         what it adds
 The patch gates the result register with the enable of ``out_valid``, ``load & rst_n & !reset_active``.
 It applies to the sources of release 1.1 and, unchanged, to those of ``mfc6`` and so of the speed grade.
 The release 1.0 sources keep the fault.
-
-Seen in run R35 (``runs/35_reset_eco.rst``):
-
-- On the release 1.1 sources with the patch's bench but the old RTL, ``test=reset`` failed at the
-  one-cycle reset (rst_n low in cycle 3474): ``out_data changed to 000319b5 with out_valid low, but the
-  last result shown is 00021ceb`` in cycle 3475, and again with the next discarded result in cycle 3476
-  (Icarus, by hand, with a behavioural clock gate).
-- With the patch, the bench passed on the release 1.1 sources and on those of ``mfc6``, the same way, and
-  in the sign-off runs of the three delivered builds (below).
-- Two hand-made faults of the new enable were each caught by ``test=reset`` at the one-cycle reset
-  (Icarus, by hand): with the ``rst_n`` term left out, ``out_data`` changed in cycle 3475, the internal
-  reset's cycle; with the ``reset_active`` term left out, it changed in cycle 3476.

@@ -429,13 +429,13 @@ a reason from a report, a review finding or a failing test. Release 1.1's change
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `tests/xcheck/`, `tests/scan/` | benches of the four-state reset check and the scan shift check |
 | `tb/` | self-checking top-level testbench |
-| `eco/` | release 1.1 patch of the RTL, model, vectors and tests |
+| `eco/` | release 1.1 patch of the RTL, model, vectors and tests (`saturation.patch`), and the reset patch of the RTL and bench (`reset_hold.patch`) |
 | `mfc6/` | the six-lane derivative's RTL and bench patches and its flow settings |
 | `mfc6_1100/` | the speed grade's patch, flow settings and pin placement |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan, power grid, pin, scan, clock tree and ECO hooks, view writer |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset, scan shift, timing targets, view check; hold report by stage, layout picture, pin file writer, memory budget and its test, schedule estimate, memory measurement, build hashes |
-| `signoff/` | sign-off configurations of release 1.0, the ECO, `mfc6` and `mfc6_1100`, the shared part of the first three, and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0, the ECO, `mfc6` and `mfc6_1100` and of their reset ECO builds, the shared part of the first three, and the locked limits |
 | `doc/` | specification, plan, design review, verification and integration notes (reStructuredText) |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
