@@ -467,8 +467,9 @@ database (``flow/reset_eco.mk``): release 1.1 of ``mfc``, ``mfc6`` and ``mfc6_11
 checks and the view check of each, ``reset-locks`` the lock item of the three configurations, and the DRC
 draws run on the speed grade's GDS after its ECO. Releases 1.0 and 1.1 and the 2.x builds before the ECO
 are still rebuilt and compared with their references, and no longer signed off in the make; their steps
-stay in the ``Makefile`` for a run by hand. The make in this form has not been run end to end, and the
-estimate below is that of the release 2.1 form; R35 ran its steps as separate makes (run record).
+stay in the ``Makefile`` for a run by hand. In R36 the make of ``2d6a8f2`` passed all 13 steps from a
+fresh clone in 319 minutes, with a cgroup peak of 37.43 GiB; the estimate below is that of the release
+2.1 form and was not redone.
 
 The first schedule (R27, R28, R31) put every step on a routed database under one route lock, and the
 heavy ones under a memory lock that they held alone. R31 showed its cost: both 2.x global routes (2.7 GB)
@@ -499,7 +500,9 @@ chain. The release's sign-off runs use four jobs (``RELEASE_SIGNOFF_JOBS``). The
 (one thread each, ``--only drc --seed N``) start once both 2.x final stages exist, so that no draw of about
 50 minutes holds a share while a route check, which runs alone, waits for it. ``make compare-builds``
 compares 1.0 and 1.1 with the MD5 prefixes of R15 and R25 (``runs/hashes_mfc.md5``), ``mfc6`` with R27 and
-the speed grade with R28, a GDS by its digest with the date records blanked.
+the speed grade with R28, a GDS by its digest with the date records blanked. The references also list the
+base builds' views, which the make no longer writes (the delivered views come from the reset ECO's
+databases), so the comparison skips them (``--skip views/``).
 
 *Test.* ``make budget-test`` (in CI) shows a route check held back behind a detailed route and then let
 through, a synthesis step passing beside them, a global route held back, and ``make signoff`` of one
@@ -510,8 +513,7 @@ routes (25.0, 28.5 and 28.1 minutes), release 1.0's hold ECO, which routes every
 2.x hold ECO passes (about 32) and nine route checks of about 2.5 minutes each, which run alone. A
 sign-off run at four jobs (about 34 minutes, R32) or a DRC draw (about 51) that holds a share when a route
 check arrives delays that check until it ends, and the checks come in bursts after each hold pass. So the
-own checks run beside their build's sign-off run, the 1.0 and 1.1 sign-offs run side by side once the 1.1
-views exist, the two corner sessions of a build's views run side by side and then its two mode sessions,
+own checks run beside their build's sign-off run, the two corner sessions of a build's views run side by side and then its two mode sessions,
 which read the SS parasitics of the first, and the DRC draws wait for both 2.x final
 stages.
 

@@ -400,4 +400,17 @@ an estimate.
      - 0
      -
      - ``35_reset_eco.rst``
+   * - R36
+     - ``2d6a8f2``
+     - release 2.2 ``make signoff`` from a fresh clone: 13 of 13 steps PASS in 319 minutes, cgroup peak
+       37.43 GiB; SIGNOFF PASS with ``--release`` on ``mfc-reset``, ``mfc6-reset`` and
+       ``mfc6_1100-reset``, every own check, DRC draws 1 to 3, base builds equal to their references,
+       delivered builds equal to R35's
+     - +59.5 / +51.4 / +36.1
+     -
+     - +12.6 / +13.3 / +14.9
+     -
+     - 0
+     -
+     - ``36_release_2_2_run.rst``
 

@@ -8,9 +8,11 @@ candidate lanes (`LANES` = 4, set at trial synthesis), and handed to the top lev
 SS/FF Liberty, netlist, SPEF and SDC.
 
 Status: release 2.2 delivers the three builds `mfc` (release 1.1), `mfc6` and the speed grade `mfc6_1100`,
-each with the reset ECO, which keeps `out_data` at the last result shown through a reset. Their figures
-come from run R35 of commit `3837058` to `7061aea` ([runs/35_reset_eco.rst](runs/35_reset_eco.rst)); what is closed and
-open is under Release 2.2. Releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.0
+each with the reset ECO, which keeps `out_data` at the last result shown through a reset. It is signed
+off by one `make signoff` of commit `2d6a8f2` from a fresh clone, run R36
+([runs/36_release_2_2_run.rst](runs/36_release_2_2_run.rst)), whose delivered databases, netlists, GDS and
+views equal those of run R35 ([runs/35_reset_eco.rst](runs/35_reset_eco.rst)), so the figures below are
+R35's and R36's; what is closed and open is under Release 2.2. Releases 1.0 (commit `404fd5b`, R12), 1.1 (commit `10b2b71`, R15) and 2.0
 (commit `19cfe4a`, R25) were signed off before the reset fault was known and keep it.
 
 ![mfc after routing](runs/layout_final.png)
@@ -54,7 +56,7 @@ closes three gaps in the sign-off and the hand-off:
 
 | figure | `mfc` (1.1 + reset ECO) | `mfc6` (2.0 + reset ECO) | `mfc6_1100` (+ reset ECO) |
 |---|---|---|---|
-| sign-off (`signoff run --record`, run R35) | PASS, `mfc-reset` | PASS, `mfc6-reset` | PASS, `mfc6_1100-reset` |
+| sign-off (`signoff run --release` in `make signoff`, run R36) | PASS, `mfc-reset`, 29 checks | PASS, `mfc6-reset`, 29 checks | PASS, `mfc6_1100-reset`, 29 checks |
 | setup slack, func, at SS / TT / FF (ps) | +59.5 / +232.4 / +285.5 | +51.4 / +226.8 / +285.0 | +36.1 / +144.3 / +197.4 |
 | setup slack, shift, at SS (ns) | +5.63 | +5.62 | +5.64 |
 | hold slack at FF / TT / SS, every mode (ps) | +12.6 / +19.8 / +30.6 | +13.3 / +19.9 / +30.0 | +14.9 / +19.3 / +29.6 |
@@ -68,7 +70,18 @@ closes three gaps in the sign-off and the hand-off:
 | cells after synthesis, placed | 53,488, 59,243 | 70,903, 79,416 | 70,903, 79,717 |
 | stall and broadcast group, setup / hold at SS, at FF (ps) | +152.6 / +74.3, +502.4 / +23.3 | +120.6 / +64.9, +480.7 / +23.3 | +40.8 / +64.0, +380.5 / +22.5 |
 
-Closed in this release (run R35):
+Closed in this release (runs R35 and R36):
+
+- `make signoff` of `2d6a8f2`, from a fresh clone beside the locked limits with `build/` empty (R36):
+  13 of 13 steps PASS in 319 minutes, cgroup peak 37.43 GiB under the 44 GiB ceiling. SIGNOFF PASS
+  with `--release` on `mfc-reset`, `mfc6-reset` and `mfc6_1100-reset` (29 checks each, record 18 of 18),
+  every own check and view check, `reset-locks` 3 of 3, the three DRC draws on the speed grade's reset GDS
+  (3 of 3 items each), and `compare`: every base database, netlist and GDS equal to its reference (7, 13
+  and 13 files). The base builds' views, which the references also list, are left out of the comparison,
+  since no step of the make writes them (`--skip views/`; the check failed on R35's tree before).
+- The make ran the route check after the ECO route on all three builds (`mfc`: 0 markers on changed nets;
+  `mfc6_1100`: 1, removed by one route repair), and every delivered file came out equal to R35's
+  (`runs/hashes_reset_*.md5`, 19 of 19 files each).
 
 - Function: on the release 1.1 sources the extended `test=reset` fails with the old RTL (`out_data`
   changes to a discarded result in the cycle after a one-cycle reset) and passes with the patch. In the
@@ -78,7 +91,7 @@ Closed in this release (run R35):
 - Layout ECO on each final database, placement and clock tree kept (`[frozen]` 5 of 5 for `mfc` and
   `mfc6`), the wire check showing only the listed nets changed, the gate's enable above the hold target of
   15 ps at FF (`6_2_eco_hold.txt`).
-- SIGNOFF PASS on `signoff/mfc_reset.toml` (28 checks) and on `signoff/mfc6_reset.toml` and `signoff/mfc6_1100_reset.toml` (28 checks each), each with the three modes at SS,
+- SIGNOFF PASS on `signoff/mfc_reset.toml`, `signoff/mfc6_reset.toml` and `signoff/mfc6_1100_reset.toml` (28 checks each with `--record` in R35, 29 with `--release` in R36), each with the three modes at SS,
   TT and FF and the IR-drop limit of 1.22%; the four-state reset checks, scan shift (every chain), timing
   targets, placement check and view check pass on each.
 - Paths from `scan_en` (6,987 endpoints in `mfc`, 9,455 in `mfc6`, 9,455 in `mfc6_1100`): setup
@@ -87,23 +100,16 @@ Closed in this release (run R35):
 - The view check counts the registers without a rising clock edge in each mode: 0 of 6,978 in `mfc` in
   all three modes with the repaired Liberty, 6,963 of 6,978 in shift mode with the kit's own (seen once,
   R35).
-- CI at `2503f12`: 27 of 27 in 1,440 s on four pinned cores beside the builds (R35). At `86041df` the
+- CI: 27 of 27 at `2503f12` in 1,440 s (R35), at `2d6a8f2` in 1,832 s and at `9e6cd98` in 1,325 s (R36), each on four pinned cores beside the builds. At `86041df` the
   early sign-off of all three designs had failed its `sdc` check, since the locked limits give no clock or
   port entries for the new mode; the configurations now state the functional mode's entries for it.
 
 Open in this release:
 
-- `make signoff` in its release 2.2 form has not been run end to end. R35 rebuilt the base builds from
-  a clone of `3ad4a6f` and ran the ECOs and sign-offs as separate makes sharing one memory budget; the
-  schedule estimate is that of release 2.1. `make compare-builds` found every database, netlist and GDS
-  of the base builds equal to its reference; their views were not written, so those entries are missing.
 - The IR drop of `mfc` is 1.216% against the limit of 1.22%, a margin of 0.03 mV.
-- The sign-off runs ran with `--record`, which writes the new configurations' rows of
-  `runs/signoff.csv`; `signoff` refuses `--record` and `--release` in one run, and no `--release` run
-  followed. No further DRC draws ran on the new GDS files.
-- The route check and repair after the ECO route was added after the ECO of `mfc` had run; that ECO was
-  not run again, and its sign-off's routing check passed. On `mfc6_1100` the steps of the added check
-  were run by hand on the ECO's database, then the ECO's hold check and GDS (run record).
+- In R36 three steps peaked above their budget share (a route repair of `mfc6_1100`, 5.87 GiB against
+  4.58; the sign-off runs of `mfc6-reset` and `mfc6_1100-reset`, 16.72 and 16.46 GiB against 16.27); the
+  table of `scripts/flow_budget.py` is unchanged. The schedule estimate is that of release 2.1.
 - The gate's enable is the slowest path from `rst_n` in `mfc6_1100`: +49.3 ps of setup at SS.
 - Hold at FF of `mfc6` fell from +14.7 ps (R25) to +13.3 ps with the ECO, still above the +12.6 ps of
   `mfc`; `mfc` and `mfc6_1100` kept theirs. The path that moved was not read; the new wires' coupling to
@@ -464,9 +470,9 @@ it not applicable, with nothing compared.
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, SS and FF Liberty and SPEF, netlist, SDC of the modes func, shift and scan_enable; fails on a missing or empty view |
 | `make reset-eco`, `make reset-signoff` (and `mfc6-reset-…`, `mfc6_1100-reset-…`) | the reset ECO on the final database of release 1.1 (of `mfc6`, of `mfc6_1100`) in the copy `build/reset/src` of its sources with `eco/reset_hold.patch`, with its wire and hold checks and GDS; then its views, `signoff` run, own checks, view check and the placement check; `reset-TARGET` runs any target in that copy |
 | `make reset-locks` | the lock item of the three configurations of the reset ECO, from the project's root |
-| `make signoff` | release 1.0 to GDS with the 1.1 ECO, `mfc6` and `mfc6_1100` to GDS, the reset ECO on each of the three with its views, each signed off once by `signoff run --release` with every own check, three further DRC draws on the speed grade's GDS after its reset ECO and the comparison of every build before the reset ECO with its reference (not run end to end in this form, see Release 2.2); the builds run side by side at ten threads each within a memory budget of 44 GiB (`scripts/flow_budget.py`, waits and step peaks in `build/locks`), in a memory cgroup that fails the make above 44 GiB (`build/release/memory.log`), with a log and verdict per step in `build/release` |
+| `make signoff` | release 1.0 to GDS with the 1.1 ECO, `mfc6` and `mfc6_1100` to GDS, the reset ECO on each of the three with its views, each signed off once by `signoff run --release` with every own check, three further DRC draws on the speed grade's GDS after its reset ECO and the comparison of every build before the reset ECO with its reference (R36: 13 of 13 steps PASS in 319 minutes); the builds run side by side at ten threads each within a memory budget of 44 GiB (`scripts/flow_budget.py`, waits and step peaks in `build/locks`), in a memory cgroup that fails the make above 44 GiB (`build/release/memory.log`), with a log and verdict per step in `build/release` |
 | `make budget-test` | the budget and the ceiling on sleeping steps: a step held back while the budget is full and then let through, and `make signoff` failing at a ceiling set too low |
-| `make compare-builds` | every build against `runs/hashes_mfc.md5` (R15, R25), `runs/hashes_mfc6.md5` (R27) and `runs/hashes_mfc6_1100.md5` (R28), a GDS by its digest with the date records blanked |
+| `make compare-builds` | every base database, netlist and GDS against `runs/hashes_mfc.md5` (R15, R25), `runs/hashes_mfc6.md5` (R27) and `runs/hashes_mfc6_1100.md5` (R28), a GDS by its digest with the date records blanked; the references' view entries are skipped, since the make writes no base views |
 | `make design-signoff` | one design's views, `signoff` run, own checks, placement check and view check |
 | `make mfc6-source`, `make mfc6-TARGET` | the derivative's copy in `build/mfc6/src`, and any target above run there (for example `mfc6-place`, `mfc6-function`, `mfc6-design-signoff`) |
 | `make mfc6-lock` | the derivative's lock, judged from the project's root |
